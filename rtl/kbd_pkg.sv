@@ -9,7 +9,7 @@ package kbd_pkg;
   // ==========================================================================
 
   // survivor count, set once for the whole design
-  localparam int K               = 8;
+  localparam int K               = 4;
   localparam int NUM_ENGINES     = 8;
   localparam int NUM_ANTENNAS    = 4;
   localparam int NUM_LAYERS      = 4;

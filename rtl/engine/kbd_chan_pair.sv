@@ -1,0 +1,68 @@
+// ============================================================================
+// kbd_chan_pair.sv : one facing pair of channel-store macros
+// ============================================================================
+
+module kbd_chan_pair
+  import kbd_pkg::*;
+(
+  input  logic                   clk,
+
+  // macro controls, shared by every pair
+  input  logic [1:0]             bank_ce,
+  input  logic                   write_en,
+  input  logic [CHAN_ADDR_W-1:0] addr,
+
+  // write chain
+  input  logic [CHAN_DATA_W-1:0] write_bus,
+  input  logic                   stage_load,
+
+  // read chain
+  input  logic                   read_bank,
+  input  logic                   chain_take,
+  input  logic [CHAN_DATA_W-1:0] chain_in,
+  output logic [CHAN_DATA_W-1:0] chain_out
+);
+
+  logic [CHAN_DATA_W-1:0] stage;
+  logic [CHAN_DATA_W-1:0] bank0_rdata;
+  logic [CHAN_DATA_W-1:0] bank1_rdata;
+  logic [CHAN_DATA_W-1:0] bank0_out;
+  logic [CHAN_DATA_W-1:0] bank1_out;
+
+  // write staging
+  always_ff @(posedge clk) begin
+    if (stage_load) begin
+      stage <= write_bus;
+    end
+  end
+
+  // macros
+  kbd_sram_256x128 u_bank0 (
+    .clk   (clk),
+    .ce    (bank_ce[0]),
+    .we    (write_en),
+    .addr  (addr),
+    .wdata (stage),
+    .rdata (bank0_rdata)
+  );
+
+  kbd_sram_256x128 u_bank1 (
+    .clk   (clk),
+    .ce    (bank_ce[1]),
+    .we    (write_en),
+    .addr  (addr),
+    .wdata (stage),
+    .rdata (bank1_rdata)
+  );
+
+  // Output registers load every cycle. The macro holds rd_out while its
+  // enable is low, so the word stays put for the four read beats.
+  always_ff @(posedge clk) begin
+    bank0_out <= bank0_rdata;
+    bank1_out <= bank1_rdata;
+  end
+
+  // bank mux and read chain
+  assign chain_out = chain_take ? (read_bank ? bank1_out : bank0_out) : chain_in;
+
+endmodule

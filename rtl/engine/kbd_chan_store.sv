@@ -1,0 +1,155 @@
+// ============================================================================
+// kbd_chan_store.sv : channel store of two banks of four macros
+// ============================================================================
+
+module kbd_chan_store
+  import kbd_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // QR word writes
+  input  logic                   write_valid,
+  input  logic [QR_ADDR_W-1:0]   write_addr,
+  input  logic [QR_W-1:0]        write_data,
+  output logic                   write_done,
+
+  // vector reads
+  input  logic                   read_req,
+  input  logic [QR_ADDR_W-1:0]   read_addr,
+  output logic                   read_ack,
+  output logic                   beat_valid,
+  output logic [1:0]             beat_index,
+  output logic [CHAN_DATA_W-1:0] beat_data
+);
+
+  localparam int PAIRS = CHAN_MACROS / 2;
+
+  typedef enum logic [1:0] {
+    OP_IDLE,
+    OP_WRITE,
+    OP_READ
+  } op_t;
+
+  op_t                              op;
+  logic [2:0]                       step;
+  logic [1:0]                       bank_ce;
+  logic                             write_en;
+  logic [CHAN_ADDR_W-1:0]           addr;
+  logic                             read_bank;
+  logic [CHAN_DATA_W-1:0]           write_bus;
+  logic [PAIRS-1:0]                 stage_load;
+  logic [PAIRS-1:0]                 chain_take;
+  logic [PAIRS:0][CHAN_DATA_W-1:0]  chain;
+  logic [1:0]                       write_slice;
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  // A write moves its word down the write chain in four beats and commits
+  // the bank in its sixth cycle. A read takes the bank in its second cycle
+  // and returns four beats from its fourth. Operations never overlap, and a
+  // write waiting at the same time as a read goes first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op         <= OP_IDLE;
+      step       <= '0;
+      bank_ce    <= '0;
+      write_en   <= 1'b0;
+      stage_load <= '0;
+      chain_take <= '0;
+      beat_valid <= 1'b0;
+    end else begin
+      bank_ce    <= '0;
+      stage_load <= '0;
+      chain_take <= '0;
+      beat_valid <= 1'b0;
+      case (op)
+        OP_IDLE: begin
+          step <= '0;
+          if (write_valid) begin
+            op            <= OP_WRITE;
+            stage_load[0] <= 1'b1;
+          end else if (read_req) begin
+            op                    <= OP_READ;
+            bank_ce[read_addr[8]] <= 1'b1;
+            write_en              <= 1'b0;
+          end
+        end
+        OP_WRITE: begin
+          step <= step + 1'b1;
+          if (step < 3'd3) begin
+            stage_load[step[1:0] + 2'd1] <= 1'b1;
+          end
+          if (step == 3'd3) begin
+            bank_ce[write_addr[8]] <= 1'b1;
+            write_en               <= 1'b1;
+          end
+          if (step == 3'd4) begin
+            op       <= OP_IDLE;
+            write_en <= 1'b0;
+          end
+        end
+        default: begin
+          step <= step + 1'b1;
+          if (step >= 3'd1 && step <= 3'd4) begin
+            chain_take[step[1:0] - 2'd1] <= 1'b1;
+            beat_valid                   <= 1'b1;
+          end
+          if (step == 3'd5) begin
+            op <= OP_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign read_ack   = (op == OP_IDLE) && !write_valid && read_req;
+  assign write_done = (op == OP_WRITE) && (step == 3'd4);
+
+  // ==========================================================================
+  // Address, bank and write bus registers
+  // ==========================================================================
+
+  assign write_slice = (op == OP_IDLE) ? 2'd0 : step[1:0] + 2'd1;
+
+  always_ff @(posedge clk) begin
+    if (op == OP_IDLE) begin
+      if (write_valid) begin
+        addr <= write_addr[CHAN_ADDR_W-1:0];
+      end else begin
+        addr      <= read_addr[CHAN_ADDR_W-1:0];
+        read_bank <= read_addr[8];
+      end
+    end
+    if (op == OP_IDLE || (op == OP_WRITE && step < 3'd3)) begin
+      write_bus <= write_data[CHAN_DATA_W * write_slice +: CHAN_DATA_W];
+    end
+    beat_index <= step[1:0] - 2'd1;
+  end
+
+  // ==========================================================================
+  // Facing pairs
+  // ==========================================================================
+
+  assign chain[PAIRS] = '0;
+
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    kbd_chan_pair u_pair (
+      .clk        (clk),
+      .bank_ce    (bank_ce),
+      .write_en   (write_en),
+      .addr       (addr),
+      .write_bus  (write_bus),
+      .stage_load (stage_load[pair]),
+      .read_bank  (read_bank),
+      .chain_take (chain_take[pair]),
+      .chain_in   (chain[pair+1]),
+      .chain_out  (chain[pair])
+    );
+  end
+
+  assign beat_data = chain[0];
+
+endmodule
