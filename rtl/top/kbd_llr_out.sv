@@ -1,0 +1,85 @@
+// ============================================================================
+// kbd_llr_out.sv : LLR port register and skid buffer
+// ============================================================================
+
+module kbd_llr_out
+  import kbd_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  scan_en,
+  input  logic                  ports_live,
+
+  // from the gather, always accepted
+  input  logic                  in_valid,
+  input  logic [LLR_WORD_W-1:0] in_data,
+  output logic                  out_free,
+
+  // LLR port
+  output logic                  llr_valid,
+  input  logic                  llr_ready,
+  output logic [LLR_WORD_W-1:0] llr_data,
+  output logic                  llr_sent
+);
+
+  logic                  send;
+  logic                  main_free;
+  logic                  main_load;
+  logic                  skid_load;
+  logic                  skid_valid;
+  logic                  skid_select;
+  logic [LLR_WORD_W-1:0] skid_data;
+  logic                  main_clk;
+  logic                  skid_clk;
+
+  // ==========================================================================
+  // Port register and skid buffer
+  // ==========================================================================
+
+  // The gather holds a credit for each entry, so an arriving word always
+  // finds room.
+  assign send      = llr_valid & llr_ready;
+  assign main_free = ~llr_valid | send;
+  assign main_load = main_free & (skid_valid | in_valid);
+  assign skid_load = in_valid & (skid_valid | ~main_free);
+
+  always_ff @(posedge clk) begin
+    if (!ports_live) begin
+      llr_valid   <= 1'b0;
+      skid_valid  <= 1'b0;
+      skid_select <= 1'b0;
+      out_free    <= 1'b0;
+    end else begin
+      llr_valid   <= ~main_free | skid_valid | in_valid;
+      skid_valid  <= skid_load | (skid_valid & ~main_free);
+      skid_select <= skid_load | (skid_valid & ~main_free);
+      out_free    <= send;
+    end
+  end
+
+  kbd_clock_gate u_main_gate (
+    .clk       (clk),
+    .enable    (main_load | ~ports_live),
+    .scan_en   (scan_en),
+    .gclk      (main_clk)
+  );
+
+  kbd_clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load | ~ports_live),
+    .scan_en   (scan_en),
+    .gclk      (skid_clk)
+  );
+
+  // A copy of the skid flag drives the wide select, to keep its load off
+  // the paths from llr_ready.
+  always_ff @(posedge main_clk) begin
+    llr_data <= skid_select ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
+  end
+
+  assign llr_sent = send;
+
+endmodule

@@ -1,0 +1,26 @@
+// ============================================================================
+// kbd_rst_pipe.sv : registered stages of a synchronous reset
+// ============================================================================
+
+module kbd_rst_pipe #(
+  parameter int DEPTH = 1
+) (
+  input  logic clk,
+  input  logic rst_in_n,
+  output logic rst_out_n
+);
+
+  logic [DEPTH-1:0] stage;
+
+  // Plain flip-flops without reset: the chain clears itself within DEPTH
+  // cycles of rst_in_n falling.
+  always_ff @(posedge clk) begin
+    stage[0] <= rst_in_n;
+    for (int i = 1; i < DEPTH; i++) begin
+      stage[i] <= stage[i-1];
+    end
+  end
+
+  assign rst_out_n = stage[DEPTH-1];
+
+endmodule
