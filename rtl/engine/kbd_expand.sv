@@ -163,13 +163,18 @@ module kbd_expand
   // Brackets for the next layer
   // ==========================================================================
 
-  // The parent's full path: its own parent's path and its own symbol
+  // The parent's full path: its own parent's path and its own symbol.
+  // The symbol field is written at a constant index, because Yosys turns a
+  // variable part-select on the left into a negative-offset select, and
+  // in its written netlist Verilator reads that select as zero.
   always_ff @(posedge clk) begin
     b1_group <= issue_group;
     for (int j = 0; j < PARENTS; j++) begin
       b1_path[j] <= path_table[parent_rank[j]];
-      if (layer != 3'd7) begin
-        b1_path[j][3*layer +: 3] <= parent_sym[j];
+      for (int l = 0; l < 7; l++) begin
+        if (layer == 3'(l)) begin
+          b1_path[j][3*l +: 3] <= parent_sym[j];
+        end
       end
     end
   end

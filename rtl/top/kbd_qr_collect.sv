@@ -251,8 +251,15 @@ module kbd_qr_collect
     sort_perm = '0;
     largest   = '0;
     least     = '0;
+    // Each field is written at a constant index, because Yosys turns a
+    // variable part-select on the left into a negative-offset select, and
+    // in its written netlist Verilator reads that select as zero.
     for (int c = 0; c < 4; c++) begin
-      sort_perm[2*rank[c] +: 2] = 2'(c);
+      for (int r = 0; r < 4; r++) begin
+        if (rank[c] == 2'(r)) begin
+          sort_perm[2*r +: 2] = 2'(c);
+        end
+      end
       if (rank[c] == 2'd3) begin
         largest = sort_norm[c];
       end
