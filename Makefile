@@ -1,0 +1,161 @@
+# ============================================================================
+# Makefile : detector build, per level and stage
+# ============================================================================
+
+LEVEL     ?= kbd_engine
+THREADS   ?= 4
+BUILD_DIR ?= build/$(LEVEL)
+
+FLOW_DIR  := flow
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/flow.mk
+
+# Level settings, such as the checks of the placed design
+-include $(FLOW_DIR)/$(LEVEL)/config.mk
+
+.PHONY: all synth floorplan pdn place cts route final views gds \
+        sram-views checks early signoff clean-level help
+.DEFAULT_GOAL := help
+
+help:
+	@echo "make synth|floorplan|pdn|place|cts|route|final|views|gds LEVEL=kbd_engine|kbd_top"
+	@echo "make checks|early|signoff LEVEL=kbd_engine|kbd_top"
+
+# ============================================================================
+# Sources per level
+# ============================================================================
+
+RTL_COMMON := rtl/kbd_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+RTL_ENGINE := $(sort $(wildcard rtl/engine/*.sv))
+RTL_TOP    := $(sort $(wildcard rtl/top/*.sv))
+
+RTL_FILES_kbd_engine := $(RTL_COMMON) $(RTL_ENGINE)
+RTL_FILES_kbd_top    := $(RTL_COMMON) $(RTL_ENGINE) $(RTL_TOP)
+
+# The top sees the engine as a hardened block with its own views.
+ENGINE_VIEWS           := $(sort $(wildcard build/kbd_engine/views/*))
+BLACKBOXES_kbd_top     := kbd_engine
+STAGE_INPUTS_kbd_top   := $(ENGINE_VIEWS)
+
+RTL_FILES    ?= $(RTL_FILES_$(LEVEL))
+SDC_FILE     ?= constraints/$(LEVEL).sdc
+STAGE_INPUTS ?= $(STAGE_INPUTS_$(LEVEL))
+FLOW_COMMON  := $(addprefix $(FLOW_DIR)/common/,platform.tcl procs.tcl scan.tcl vt_budget.tcl)
+HOOK_FILES   := $(sort $(wildcard $(PNR_HOOKS)/*.tcl))
+
+export LEVEL THREADS BUILD_DIR FLOW_DIR SDC_FILE
+export RTL_FILES
+export RTL_INCLUDE := rtl
+export SYNTH_BLACKBOXES := $(BLACKBOXES_$(LEVEL))
+export PNR_HOOKS
+
+# ============================================================================
+# Stage runner
+# ============================================================================
+
+# $(call run_stage,NAME,INPUT FILES,OUTPUT FILES,COMMAND)
+# A stage runs only when the hash of its input files' contents and of its
+# command differs from the one kept beside its outputs, or an output is
+# missing. Dates and paths play no part, so an unchanged netlist stops the
+# chain and a copied build folder stays current.
+define run_stage
+	@mkdir -p $(BUILD_DIR)/logs
+	@$(TOOL_CHECK) || { echo "$(1): tool versions differ from tools/flow.mk"; exit 1; }
+	@key=$$( { echo '$(4)'; sha256sum $(2) | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1 ); \
+	 stamp=$(BUILD_DIR)/$(1).key; \
+	 missing=0; for out in $(3); do [ -f $$out ] || missing=1; done; \
+	 if [ $$missing = 0 ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$key" ]; then \
+	   echo "$(LEVEL) $(1): unchanged"; \
+	 else \
+	   rm -f $$stamp; start=$$(date +%s); \
+	   echo "$(LEVEL) $(1): running, log in $(BUILD_DIR)/logs/$(1).log"; \
+	   if $(4) > $(BUILD_DIR)/logs/$(1).log 2>&1; then \
+	     echo $$key > $$stamp; \
+	     echo "$(LEVEL) $(1): done in $$(( $$(date +%s) - start )) s"; \
+	   else \
+	     tail -n 30 $(BUILD_DIR)/logs/$(1).log; echo "$(LEVEL) $(1): failed"; exit 1; \
+	   fi; \
+	 fi
+endef
+
+# $(call layout_stage,NAME,PREVIOUS)
+# Runs flow/LEVEL/NAME.tcl on the previous stage's database.
+define layout_stage
+$(call run_stage,$(1),$(FLOW_DIR)/$(LEVEL)/$(1).tcl $(FLOW_COMMON) $(HOOK_FILES) $(SDC_FILE) \
+	$(if $(2),$(BUILD_DIR)/$(2).odb,$(BUILD_DIR)/synth/$(LEVEL).v) $(STAGE_INPUTS),\
+	$(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).def,\
+	STAGE=$(1) $(PNR_CMD) $(FLOW_DIR)/$(LEVEL)/$(1).tcl)
+endef
+
+# ============================================================================
+# Stages
+# ============================================================================
+
+synth:
+	$(call run_stage,synth,tools/synth.tcl $(FLOW_COMMON) $(SDC_FILE) $(RTL_FILES) $(STAGE_INPUTS),\
+	  $(BUILD_DIR)/synth/$(LEVEL).v,$(SYNTH_CMD))
+	@grep -h 'cells' $(BUILD_DIR)/synth/$(LEVEL).count
+
+floorplan: synth
+	$(call layout_stage,floorplan,)
+
+pdn: floorplan
+	$(call layout_stage,pdn,floorplan)
+
+place: pdn
+	$(call layout_stage,place,pdn)
+
+cts: place
+	$(call layout_stage,cts,place)
+
+route: cts
+	$(call layout_stage,route,cts)
+
+final: route
+	$(call layout_stage,final,route)
+
+# One session a corner for the block's timing views
+define view_stage
+	$(call run_stage,views_$(1),$(FLOW_DIR)/$(LEVEL)/views.tcl $(FLOW_COMMON) $(SDC_FILE) $(BUILD_DIR)/final.odb,\
+	  $(BUILD_DIR)/views/$(LEVEL)_$(1).lib,\
+	  VIEW_CORNER=$(1) $(PNR_CMD) $(FLOW_DIR)/$(LEVEL)/views.tcl)
+endef
+
+views: final
+	$(call view_stage,slow)
+	$(call view_stage,typical)
+	$(call view_stage,fast)
+
+gds: final
+	$(call run_stage,gds,$(FLOW_DIR)/common/merge_gds.py $(BUILD_DIR)/final.def,\
+	  $(BUILD_DIR)/$(LEVEL).gds,\
+	  $(LAYOUT_CMD) -rd def_file=$(BUILD_DIR)/final.def -rd out=$(BUILD_DIR)/$(LEVEL).gds \
+	  -rd level=$(LEVEL) -r $(FLOW_DIR)/common/merge_gds.py)
+
+# ============================================================================
+# Checks and sign-off
+# ============================================================================
+
+PLACED_DEF ?= $(BUILD_DIR)/place.def
+SRAM_VIEWS := build/sram_views/fakeram_256x128.lib build/sram_views/fakeram_256x64.lib
+
+# Run-time SRAM views without internal power, for sign-off
+build/sram_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/sram_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_liberty.py $< $@
+
+sram-views: $(SRAM_VIEWS)
+
+checks: place
+	$(if $(LEVEL_CHECKS),$(LEVEL_CHECKS),@echo "$(LEVEL): no floorplan checks in $(FLOW_DIR)/$(LEVEL)/config.mk"; exit 1)
+	python3 scripts/check_vt_share.py --netlist $(PLACED_DEF:.def=.v)
+
+early: place $(SRAM_VIEWS)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/so_early
+
+signoff: gds $(SRAM_VIEWS)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out $(BUILD_DIR)/signoff
+
+clean-level:
+	rm -rf $(BUILD_DIR)

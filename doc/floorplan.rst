@@ -1,0 +1,203 @@
+.. ============================================================================
+.. floorplan.rst : top outline, engine array, pins and power grid
+.. ============================================================================
+
+##############################
+K-Best MIMO Detector Subsystem
+##############################
+
+---------
+Floorplan
+---------
+
+==========
+1 Outline
+==========
+
+The top ``kbd_top`` is an L. Its bounding box has an aspect ratio of 3:2, and the north-east corner is cut away by 30% of the width and 35% of the height for the channel-estimation block. The die itself is the L, a polygon of six vertices, and the core is the whole die. The notch is therefore not part of the layout at all. It holds no row, cell, pin, supply strap or signal wire, and no blockage is needed to keep it clear.
+
+Utilization counts standard cells, taps and the engine outlines as macros, over the core area of the true L. It is 62% at both levels and is fixed at RTL freeze. The outline is derived from it in the following table, first with the architecture's estimate and then with the first synthesis of the top (59,682 cells, 9,075 um2). The top's own logic counts 1.35 times its synthesized area, for scan, clock tree and repair.
+
+===============================  =============================================  ================  ================
+Quantity                         Derivation                                     First estimate    Top synthesized
+===============================  =============================================  ================  ================
+Engine outline (A_e)             from the engine's floorplan                    29,400 um2        29,392 um2
+Top logic (A_t)                  1.35 x synthesized area                        5,600 um2         12,251 um2
+L core                           (8 A_e + A_t) / 0.62                           388,400 um2       399,011 um2
+Share of the box left in the L   1 - 0.30 x 0.35                                0.895             0.895
+Bounding box                     L core / 0.895                                 434,000 um2       445,822 um2
+Width W                          (1.5 x box) :sup:`1/2`                         807 um            817.8 um
+Height H                         W / 1.5                                        538 um            545.2 um
+===============================  =============================================  ================  ================
+
+The engine outline of 238.032 x 123.480 um is the architecture's estimate on the site and row grid, because the engine's abstract is not final. The outline is derived again with that abstract, and the figures below then change with it.
+
+The floorplan stage keeps W on a multiple of 0.432 um, which is a whole number of sites and of M4 and M5 tracks, and H on the row pitch of 0.27 um. The notch corner is kept on the site and row grid. The outline as built is given in the following table. Coordinates are in um from the die's south-west corner.
+
+==========================  ==========================
+Item                        Value
+==========================  ==========================
+Bounding box                817.776 x 545.130
+Notch corner (inner)        (572.454, 354.240)
+Notch                       245.322 x 190.890
+Area of the L               398,965 um2
+Area of the bounding box    445,794 um2
+==========================  ==========================
+
+Sign-off's utilization figure reads the bounding box, so the project measures the L with its own check (section 8).
+
+=================
+2 Engine Array
+=================
+
+The eight engines ``u_eng_0`` to ``u_eng_7`` stand in the full-height part of the L, between x = 0 and x = 0.7 W, as two columns of four. All eight use the one abstract ``kbd_engine``, whose pins lie on its east edge in R0. The left column holds engines 0, 2, 4 and 6 from south to north in R0, and the right column holds engines 1, 3, 5 and 7 in MY, so that every engine faces the spine between the columns. MY mirroring keeps the pin order from south to north, so both columns tap the spine buses at the same height.
+
+The left column is flush with the west edge and the right column with the notch's west-facing edge. The spine is what remains between them, 0.7 W less two engine widths. The rows are flush with the north edge, and the height that remains becomes a strip along the south edge, under the bottom row.
+
+The row pitch is a whole number of periods of the M6 supply ties (4.32 um, section 6), so that every engine sees the ties at the same heights in its own coordinates. It is the smallest such multiple that leaves at least 7.6 um of channel, which keeps the channel between 7.6 and 11.92 um, within the 12 um allowed. Engine origins stay on a multiple of 0.048 um in y, so that the engine pins land on the top's M4 tracks in both orientations.
+
+The sizes for the estimated engine outline are given in the following table.
+
+==========================  ==============================================
+Item                        Value
+==========================  ==============================================
+Row pitch                   31 x 4.32 = 133.920 um
+Channel between rows        133.920 - 123.480 = 10.440 um
+South strip                 19.872 um
+Left column                 x 0 to 238.032, R0
+Spine                       x 238.032 to 334.422, 96.390 um wide
+Right column                x 334.422 to 572.454, MY
+Middle channel              y 277.272 to 287.712
+==========================  ==============================================
+
+The engine positions are listed in the following table, as the south-west corner of each outline.
+
+===========  ====================  ===========
+Instance     Origin (x, y)         Orientation
+===========  ====================  ===========
+u_eng_0      (0.000, 19.872)       R0
+u_eng_1      (334.422, 19.872)     MY
+u_eng_2      (0.000, 153.792)      R0
+u_eng_3      (334.422, 153.792)    MY
+u_eng_4      (0.000, 287.712)      R0
+u_eng_5      (334.422, 287.712)    MY
+u_eng_6      (0.000, 421.632)      R0
+u_eng_7      (334.422, 421.632)    MY
+===========  ====================  ===========
+
+Rows keep 2.16 um clear of an engine's east and west edges for pin access, and 0.54 um of its north and south edges. The row under the notch's south edge stops at the notch's x, because its upper rail would lie on the notch edge, where the supply straps end short of it.
+
+======================
+3 Spine and Channels
+======================
+
+The spine carries the vector bus, the QR word and the LLR gather between the port stages and the rows. The middle channel carries the received vectors from the west edge to ``kbd_rx_in`` at the spine, on M4 and M6. The channels and the strip under the engines carry soft placement blockages, so global placement keeps logic in the spine and south of the notch, while the port buffers and repeaters that repair adds may still stand there.
+
+The QR unit and the fabric-side units have placement regions, given in the following table. Global placement keeps every other cell out of a region, so a region suits only units that talk mostly among themselves. The spine units have none and find their places by timing.
+
+==============================  ================================  ==================================================
+Region                          Units                             Box
+==============================  ================================  ==================================================
+``qr_region``                   ``u_qr``                          the notch's width, from the notch's south edge
+                                                                  down by the unit's area at a density of 0.30
+                                                                  (x 572.454 to 817.776, y 254.07 to 354.24)
+``fabric_region``               ``u_regfile``, ``u_cdc``,         the notch's width along the south edge, at a
+                                ``u_fabric_rst_sync``             density of 0.55 and at least 20 um high
+==============================  ================================  ==================================================
+
+Synthesis names most gates by number, so a gate belongs to a unit by its connections. It takes the unit of the named cells on its signal nets where they all agree, spreading out from the named registers, and a gate between two units stays free. The cells that repair adds join the region of their neighbours in the same way before they are legalized. The density of 0.30 in ``qr_region`` leaves room for them, and a tighter box split the unit along its edge and overflowed global routing there.
+
+The QR unit stands at the inner corner so that the channel-estimate pins and the QR word's hop west to the spine both start beside it. The QR word runs west over the right-column engines on M6.
+
+=======
+4 Pins
+=======
+
+Every pin is placed by script, on a routing track of its layer, with the groups found by port name. The groups are given in the following table.
+
+=============================================  =========================  ======  ==================================
+Pins                                           Edge                       Layers  Span
+=============================================  =========================  ======  ==================================
+``rx_*`` (118)                                 west, middle channel       M4, M6  y 277.57 to 287.41, alternating
+``ch_*`` (114)                                 notch, west-facing         M6      y 354.74 to 369.20, x = 572.454
+``clk``, ``rst_n``, ``scan_en``,               south, foot of the spine   M7      x 283.23 to 289.23
+``test_mode``
+``llr_*`` (162)                                south, under the spine     M5      x 241.03 to 281.23 and 291.23 to
+                                                                                  331.42
+``scan_in[39:0]``                              south, under the left      M5      x 10.00 to 228.03
+                                               column
+``scan_out[39:0]``                             south, under the right     M5      x 344.42 to 562.45
+                                               column
+AHB-Lite (86), ``hclk``, ``hresetn``           south, under the notch     M5      x 577.45 to 812.78, ``hclk`` in
+                                                                                  the middle
+=============================================  =========================  ======  ==================================
+
+The channel-estimate pins border engine 5, so they use M6 alone and their buffers stand south of the notch's corner, in ``qr_region``. The scan inputs lie under the left column and the outputs under the right, in the direction of the engine-pair chains.
+
+=================
+5 Routing Layers
+=================
+
+Top signals route on M2 to M7, and clock nets on M4 to M7. Over the engines only M6 and M7 are free, because the engine abstract obstructs M1 to M5. M8 and M9 carry only power.
+
+=============
+6 Power Grid
+=============
+
+The grid runs from the cell rails to M9, where the chip's bumps land. The engine's supply pins are its vertical M5 straps, and the top ties them with horizontal M6 straps that cross every engine. The straps are listed in the following table. Offsets are the centre line of the first strap of a set.
+
+=====  ===========  ========  ========================  ===============================================
+Layer  Direction    Width     Pitch (each rail)         Where
+=====  ===========  ========  ========================  ===============================================
+M1/M2  horizontal   0.018     row rails                 the top's own rows
+M5     vertical     0.12      2.16                      the top's own rows, cut around the engines
+M6     horizontal   0.288     4.32                      whole die, ties to the engine's M5 straps
+M7     vertical     0.544     10.8                      whole die
+M8     horizontal   1.6       21.6                      whole die
+M9     vertical     6.0       50, under bump columns    VDD at x = 25 + 50i, VSS at x = 50 + 50i
+M9     vertical     1.6       50, between them          VSS at x = 37.5 + 50i, VDD at x = 62.5 + 50i
+=====  ===========  ========  ========================  ===============================================
+
+The via arrays between M6 and M7 use a cut pitch of 0.078 um, because the default pitch leaves 34 nm between V6 cuts where the deck wants 45 nm. Those between M8 and M9 use 0.114 um. The engines join the M6 straps through a macro grid that adds only the M5 to M6 vias.
+
+6.1 Engine ties
+---------------
+
+The M6 ties cross each engine every 4.32 um for each rail. VDD ties lie 1.08 um above the engine's origin and every 4.32 um after it, and VSS ties 3.24 um above it and every 4.32 um after it, 29 and 28 per engine for the estimated outline. The row pitch is a multiple of 4.32 um, so these heights are the same in all eight engines, and MY mirroring leaves them in place. The pdn stage reads them back from the grid and stops if any engine differs. The engine's IR analysis is fed at exactly these positions.
+
+6.2 Bumps
+---------
+
+The chip's bump array has a bump every 50 um for each rail, and each pad is 16 um square. VDD bumps stand at (25 + 50i, 25 + 50j) and VSS bumps at (50 + 50i, 50 + 50j), in die coordinates, so the nearest bumps of opposite rails are 35 um apart. Only bumps whose whole pad lies over the L feed the top, 156 for VDD and 140 for VSS.
+
+Sign-off's IR analysis is fed at the bumps, never over every strap. Each bump is modelled as nine source points on the widened M9 strap beneath its pad, three across the strap (at -2, 0 and +2 um from the pad centre) and three along it (at -6, 0 and +6 um). The points are written to ``signoff/kbd_top_bumps.toml`` by ``scripts/make_bump_sources.py`` from the pdn stage's DEF, which places each point on a strap that the DEF contains.
+
+==========
+7 Notch
+==========
+
+The notch is implemented as a polygonal die. The router's floorplan command takes a six-vertex die and core, builds rows only inside the L, and the grid generator clips every strap to it. Sign-off's early run reads the polygonal DEF and judges placement and taps on it. A rectangular die with a hard placement blockage, routing obstructions on every layer and no rows in the notch remains the fallback, should a later check refuse the polygon.
+
+=========
+8 Checks
+=========
+
+``scripts/check_top_floorplan.py`` holds a placed or routed DEF, and the flow's settings, to this floorplan. It fails on any of the conditions in the following table.
+
+==========================  ====================================================================
+Check                       Fails when
+==========================  ====================================================================
+Outline                     the bounding box is not 3:2, or the notch corner is off 70% of the
+                            width or 65% of the height by more than 0.5 um
+Utilization                 cells, taps and engine outlines exceed 62% of the area of the L
+Notch                       a cell, row, supply shape or pin lies in the notch
+Engines                     an engine is missing, the eight use more than one abstract, the
+                            even engines are not R0 or the odd ones not MY, a row is not level
+                            or a column is not aligned
+Channels                    a channel between engines of one column is wider than 12 um or
+                            negative
+Pin sides                   a pin lies off its edge or layer in section 4
+Routing layers              the flow's signal layers are not M2 up to the limits' top layer, a
+                            signal wire lies above it or below M2, or a supply shape lies above
+                            the limits' top supply layer
+==========================  ====================================================================

@@ -1,0 +1,119 @@
+# ============================================================================
+# cts.tcl : engine clock tree and post-tree timing repair
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/common/vt_budget.tcl
+
+open_stage_corners place
+set_dont_use $dont_use_cells
+run_hook cts_setup
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The SRAM clock pins leave the net while the tree is built, or the builder
+# gives them a macro tree of their own that runs early against the flops.
+# Afterwards each gets a leaf buffer of its own beside its pin, fed from the
+# parent of the leaf that clocks the register capturing its read data. Hung
+# straight on that leaf, the long wire to the pin made the macro clock
+# 500 ps late and hold repair chained buffers into every SRAM input.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend sram_clocks $pin
+        $pin disconnect
+    }
+}
+
+# Leaf clusters are kept to 40 um across and steered round the macros. Left
+# wider, one leaf ran 163 um from the datapath into the farthest pin
+# channel, and its registers saw a 540 ps clock slew.
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+    -obstruction_aware -max_skew 25
+
+set index 0
+foreach pin $sram_clocks {
+    set macro [$pin getInst]
+    set leaf  ""
+    foreach out_pin [$macro getITerms] {
+        set net [$out_pin getNet]
+        if {![$out_pin isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            set flop [$load getInst]
+            if {[string match SDFH* [[$flop getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+                set leaf [[$flop findITerm CLK] getNet]
+                break
+            }
+        }
+        if {$leaf ne ""} {
+            break
+        }
+    }
+    if {$leaf eq ""} {
+        error "no register captures the read data of [$macro getName]"
+    }
+
+    set leaf_buffer ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "clkbuf_sram_$index"]
+    set net    [odb::dbNet_create $block "clk_sram_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+
+    # Beside the pin, on the pin side of the macro
+    set pin_box   [$pin getBBox]
+    set macro_box [$macro getBBox]
+    if {[$pin_box xCenter] > [$macro_box xCenter]} {
+        set x [expr {[$macro_box xMax] + [ord::microns_to_dbu 1.2]}]
+    } else {
+        set x [expr {[$macro_box xMin] - [ord::microns_to_dbu 2.5]}]
+    }
+    $buffer setLocation $x [expr {[$pin_box yCenter] - [ord::microns_to_dbu 1.0]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+}
+detailed_placement
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $report_dir/cts.skew.rpt
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
+# Port budgets now count from the tree's mean arrival, so the constraints are
+# read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup -setup_margin 5 -skip_vt_swap
+repair_timing -setup -setup_margin 5
+hold_slvt_share 0.32 40
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement
+
+# ============================================================================
+# Report and save
+# ============================================================================
+
+estimate_parasitics -placement
+report_stage cts
+report_failing_units cts
+save_stage cts

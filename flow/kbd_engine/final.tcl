@@ -1,0 +1,31 @@
+# ============================================================================
+# final.tcl : engine fill, extraction and final timing
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/procs.tcl
+
+open_stage_corners route
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Fill
+# ============================================================================
+
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Saved ahead of extraction, which drops the router's patches
+save_stage final
+
+# ============================================================================
+# Extraction and timing
+# ============================================================================
+
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/final.spef
+report_stage final
+report_failing_units final
+report_power > $report_dir/final.power.rpt

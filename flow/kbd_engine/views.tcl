@@ -1,0 +1,37 @@
+# ============================================================================
+# views.tcl : engine abstract and timing view of one corner
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/procs.tcl
+
+# One corner a session, or the fast view takes the slow clock-to-output.
+set corner    $::env(VIEW_CORNER)
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+read_timing_views $corner
+read_db $build_dir/final.odb
+
+# Constraints as sign-off reads them in func, without the driving cells,
+# which the view would count into every arc.
+set sdc_text [read [set sdc_file [open $::env(SDC_FILE)]]]
+close $sdc_file
+set view_sdc $views_dir/$level.$corner.sdc
+set sdc_copy [open $view_sdc w]
+foreach line [split $sdc_text \n] {
+    if {![string match "set_driving_cell*" [string trim $line]]} {
+        puts $sdc_copy $line
+    }
+}
+close $sdc_copy
+
+set ::clock_tree_built 1
+read_sdc $view_sdc
+source $layer_rc_tcl
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $rcx_rules
+
+write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef $views_dir/$level.lef
+}

@@ -1,0 +1,138 @@
+# ============================================================================
+# pdn.tcl : supply mesh from M1 rails to M9 under the bumps
+# ============================================================================
+
+source $::env(FLOW_DIR)/kbd_top/setup.tcl
+
+read_engine_timing slow
+open_stage floorplan
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Nets
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ============================================================================
+# Engine rows
+# ============================================================================
+
+set engine_bottom {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $engine_master} {
+        lappend engine_bottom [expr {double([[$inst getBBox] yMin]) / $dbu}]
+    }
+}
+set engine_bottom [lindex [lsort -real $engine_bottom] 0]
+
+# ============================================================================
+# Core grid
+# ============================================================================
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+# Cell rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# M5 straps in the top's own rows
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+
+# M6 ties to the engines' M5 straps. The period of 4.32 um divides the row
+# pitch and the offset counts from the lowest engine, so the ties fall at the
+# same heights in every engine. The heights are printed below.
+set tie_period 4.32
+set tie_width  0.288
+set tie_offset [expr {fmod($engine_bottom, $tie_period) + 1.08}]
+add_pdn_stripe -grid core -layer M6 -width $tie_width -pitch $tie_period -offset $tie_offset -starts_with POWER
+
+# Distribution layers
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 21.6 -offset 4.6
+
+# M9 under the bump columns. Each rail has a bump every 50 um, VDD in the
+# columns at x = 25 + 50i and VSS at x = 50 + 50i, so the straps under the
+# columns are widened to 6 um to take a pad's current across its width.
+# Narrow straps lie halfway between them.
+set bump_pitch     50.0
+set bump_width     6.0
+set narrow_width   1.6
+add_pdn_stripe -grid core -layer M9 -width $bump_width -pitch $bump_pitch \
+    -spacing [expr {$bump_pitch / 2 - $bump_width}] \
+    -offset [expr {$bump_pitch / 2}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $narrow_width -pitch $bump_pitch \
+    -spacing [expr {$bump_pitch / 2 - $narrow_width}] \
+    -offset [expr {3 * $bump_pitch / 4}] -starts_with GROUND
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts at the default pitch stand 34 nm apart and break the deck's 45 nm
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# V8 arrays at the default pitch fail the GDS wire check
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Engine ties
+# ============================================================================
+
+define_pdn_grid -macro -name engine_ties -cells $engine_master -voltage_domains CORE -halo 0
+add_pdn_connect -grid engine_ties -layers {M5 M6}
+
+pdngen
+
+# ============================================================================
+# Tie heights
+# ============================================================================
+
+# Heights of the M6 ties above each engine's origin, read back from the grid.
+# They must be the same in all eight, since the engine's drop is analysed at
+# one set of tie positions.
+proc tie_heights {block net_name inst} {
+    set dbu  [$block getDbUnitsPerMicron]
+    set box  [$inst getBBox]
+    set heights {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} continue
+            if {[$wire xMin] > [$box xCenter] || [$wire xMax] < [$box xCenter]} continue
+            set middle [expr {([$wire yMin] + [$wire yMax]) / 2}]
+            if {$middle < [$box yMin] || $middle > [$box yMax]} continue
+            lappend heights [format %.3f [expr {double($middle - [$box yMin]) / $dbu}]]
+        }
+    }
+    return [lsort -unique -real $heights]
+}
+
+foreach net_name {VDD VSS} {
+    set reference {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $engine_master} continue
+        set heights [tie_heights $block $net_name $inst]
+        if {$reference eq ""} {
+            set reference $heights
+        } elseif {$heights ne $reference} {
+            error "pdn: $net_name ties over [$inst getName] differ from the other engines"
+        }
+    }
+    puts [format "pdn: %s ties every %.2f um from %.3f um above the engine origin, %d per engine" \
+        $net_name $tie_period [lindex $reference 0] [llength $reference]]
+}
+
+# ============================================================================
+# Checks and save
+# ============================================================================
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+report_stage pdn
+save_stage pdn

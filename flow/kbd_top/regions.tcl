@@ -1,0 +1,101 @@
+# ============================================================================
+# regions.tcl : unit regions and the cells that belong to them
+# ============================================================================
+
+# Unit of a cell by its name, empty for the gates that synthesis and repair
+# name by number
+proc unit_of_name {name} {
+    if {[regexp {^(u_[a-z0-9_]+?)[./]} $name -> unit]} {
+        return $unit
+    }
+    return ""
+}
+
+# Gives cells a unit. Named cells keep theirs, and a gate takes the unit of
+# the labelled cells on its signal nets when they all agree, spreading out
+# from the named registers until nothing changes. A gate between two units
+# stays unlabelled and free, so that it is placed between them. Clock, reset
+# and other nets of more than 32 pins are left out, so a gate is judged by
+# its logic.
+proc label_units {block} {
+    set label {}
+    set pending {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set unit [unit_of_name [$inst getName]]
+        if {$unit ne ""} {
+            dict set label $inst $unit
+        } else {
+            dict set pending $inst 1
+        }
+    }
+    while {[dict size $pending]} {
+        set next {}
+        foreach inst [dict keys $pending] {
+            if {[dict exists $label $inst]} continue
+            set votes {}
+            set neighbours {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                set others [$net getITerms]
+                if {[llength $others] > 32} continue
+                foreach other $others {
+                    set neighbour [$other getInst]
+                    if {$neighbour eq $inst} continue
+                    lappend neighbours $neighbour
+                    if {[dict exists $label $neighbour]} {
+                        dict set votes [dict get $label $neighbour] 1
+                    }
+                }
+            }
+            if {[dict size $votes] != 1} continue
+            dict set label $inst [lindex $votes 0]
+            foreach neighbour $neighbours {
+                if {![dict exists $label $neighbour] && ![[$neighbour getMaster] isBlock]} {
+                    dict set next $neighbour 1
+                }
+            }
+        }
+        set pending $next
+    }
+    return $label
+}
+
+# Puts every cell of the listed units into the region's group. Cells added
+# by repair join no group by themselves, so this runs again after each
+# repair, ahead of legalization.
+proc join_regions {block regions} {
+    set label [label_units $block]
+    set joined 0
+    dict for {inst unit} $label {
+        if {![dict exists $regions $unit] || [$inst getGroup] ne "NULL"} continue
+        [$block findGroup [dict get $regions $unit]] addInst $inst
+        incr joined
+    }
+    puts "regions: $joined cells joined their unit's region"
+}
+
+proc make_region {block name box} {
+    set dbu    [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region \
+        [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    odb::dbGroup_create $region $name
+    puts [format "regions: %s (%.1f %.1f %.1f %.1f)" $name {*}$box]
+}
+
+# Cell area of the cells labelled with one of the units, in um2
+proc unit_area {block label units} {
+    set dbu  [$block getDbUnitsPerMicron]
+    set area 0.0
+    dict for {inst unit} $label {
+        if {$unit ni $units} continue
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    return $area
+}

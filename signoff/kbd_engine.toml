@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# kbd_engine.toml : detector engine sign-off configuration
+# ----------------------------------------------------------------------------
+
+include = "signoff/kbd_engine.limits.toml"
+design  = "designs/kbd_engine.json"
+
+[files]
+synth = "build/kbd_engine/synth/kbd_engine.v"
+def   = "build/kbd_engine/final.def"
+gds   = "build/kbd_engine/kbd_engine.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kbd_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kbd_engine.sdc"]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# Half the period outside the engine on each side of its boundary registers,
+# until flat timing rebalances them.
+[[timing.port]]
+name       = ["*"]
+modes      = ["func", "shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+driver     = "BUFx2_ASAP7_75t_R"
+load_ff    = 5
+against    = "mean"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# The views are copies of the kit's without internal power, because the
+# SRAM power comes from the specification's estimates.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.v"]
+lib   = { slow = "build/sram_views/fakeram_256x128.lib", typical = "build/sram_views/fakeram_256x128.lib", fast = "build/sram_views/fakeram_256x128.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+lib   = { slow = "build/sram_views/fakeram_256x64.lib", typical = "build/sram_views/fakeram_256x64.lib", fast = "build/sram_views/fakeram_256x64.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by placement"
