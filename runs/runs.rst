@@ -1,0 +1,290 @@
+.. ============================================================================
+.. runs.rst : engine layout runs, stage reached and figures
+.. ============================================================================
+
+=================
+Engine layout runs
+=================
+
+1. Runs
+=======
+
+Each row is one run of the engine flow at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV derates, 10% on the SRAMs, scan flops and clock gates.
+Timing before the clock tree is with ideal clocks, and from the clock tree
+on with the propagated tree. Overflow is the global router's count of
+overflowing tracks, and area is the cell and macro area that the layout
+tool reports. The SRAM figures rest on typical-only views and are
+estimates. Runs that decided something have a record of their own, named
+in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 9 8 9 8 10 6 8 22
+
+   * - No.
+     - Netlist and floorplan
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - K = 8, 57,014 cells, core 309.9 x 123.4 um
+     - place
+     - -36.1
+     - -20,367
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``place_scan_en``
+   * - 2
+     - as run 1, scan_en setup cut in layout
+     - place
+     - +11.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``place_scan_en``
+   * - 3
+     - as run 2
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - not finished
+     - n/a
+     - n/a
+     - ``route_channels``
+   * - 4
+     - K = 8, pair registers fenced, SRAM clock on the nearest flop's leaf
+     - cts
+     - -169.9
+     - -11,155
+     - -272.9
+     - 29% of the die over
+     - n/a
+     - n/a
+     - ``cts_sram_clock``
+   * - 5
+     - K = 8, SRAM clock on the capturing register's leaf
+     - cts
+     - -378.2
+     - -99,998
+     - +0.6
+     - n/a
+     - n/a
+     - n/a
+     - ``cts_sram_clock``
+   * - 6
+     - K = 4, 33,513 cells, core 309.9 x 123.4 um, SRAM clock on its own leaf buffer
+     - cts
+     - -35.0
+     - -129
+     - +8.0
+     - n/a
+     - n/a
+     - 18,574
+     - ``cts_sram_clock``
+   * - 7
+     - K = 4, core 251.2 x 123.4 um, registers and gates fenced
+     - global route
+     - -80.9
+     - -5,512
+     - +1.0
+     - 2,380
+     - n/a
+     - 18,591
+     - ``route_channels``
+   * - 8
+     - as run 7, gates reading several pairs left free
+     - global route
+     - -122.6
+     - -15,968
+     - +1.9
+     - 18,093
+     - n/a
+     - n/a
+     - ``route_channels``
+   * - 9
+     - as run 7, M3 and M5 at 85% in global routing
+     - global route
+     - -104.2
+     - -13,415
+     - +3.3
+     - 1,526
+     - n/a
+     - n/a
+     - ``route_channels``
+   * - 10
+     - as run 9, pin channel 12.96 um
+     - detailed route
+     - -191.4
+     - -41,418
+     - +4.4
+     - 1,639
+     - no pin access
+     - n/a
+     - ``route_channels``, ``cts_leaf_clusters``
+
+2. Top runs
+===========
+
+Each row is one run of the top flow to placement, on the top RTL's
+synthesis (59,682 cells) with timing views of the engine built from its
+half-period port budgets, at the slow corner with 5% OCV derates and ideal
+clocks. Every figure rests on that engine view and is an estimate. Overflow
+is the global router's count of overflowing tracks after placement, and
+area is the cell, tap and engine-outline area that the floorplan check
+reads. Runs T3 to T13 are recorded in ``top_place_regions``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 16 9 8 9 8 10 6 8 22
+
+   * - No.
+     - Netlist and floorplan
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - T1
+     - first-estimate outline 806.976 x 538.110 um, QR region 0.6 of the notch width
+     - place
+     - -247.8
+     - -44,488
+     - +37.3
+     - n/a
+     - n/a
+     - 246,977
+     - ``top_floorplan``
+   * - T2
+     - outline 817.776 x 545.130 um from the top's synthesis, as T1 otherwise
+     - place
+     - -254.3
+     - -32,207
+     - +34.0
+     - 329,473
+     - n/a
+     - 246,968
+     - ``top_floorplan``
+   * - T3
+     - T2 with the QR region over the notch width at 0.35
+     - place
+     - n/a
+     - n/a
+     - n/a
+     - 124,849
+     - n/a
+     - n/a
+     - ``top_place_regions``
+   * - T4
+     - T3 with a placement density of 0.40
+     - place
+     - -306.6
+     - -63,813
+     - +33.7
+     - 196,036
+     - n/a
+     - n/a
+     - ``top_place_regions``
+   * - T5
+     - QR region at 0.20, density 0.60
+     - place
+     - -244.6
+     - -35,005
+     - +33.4
+     - 85,335
+     - n/a
+     - n/a
+     - ``top_place_regions``
+   * - T6
+     - T5 with routability-driven placement
+     - place
+     - -230.3
+     - -36,215
+     - +33.1
+     - 95,134
+     - n/a
+     - n/a
+     - ``top_place_regions``
+   * - T7
+     - QR region over the whole area south of the notch
+     - place
+     - -881.3
+     - -527,213
+     - +36.5
+     - 1,000,216
+     - n/a
+     - n/a
+     - ``top_place_regions``
+   * - T8
+     - QR region at 0.45, no sizing during global placement
+     - place
+     - -229.9
+     - -21,745
+     - +37.1
+     - 145,766
+     - n/a
+     - n/a
+     - ``top_place_regions``
+   * - T9
+     - QR region at 0.30, repair cells rejoin by majority of neighbours
+     - place
+     - -237.9
+     - -42,780
+     - +33.2
+     - 43,863
+     - n/a
+     - n/a
+     - ``top_place_regions``
+   * - T10
+     - gates labelled by connection (majority) at the floorplan
+     - place
+     - -426.9
+     - -19,639
+     - +33.1
+     - 0
+     - n/a
+     - n/a
+     - ``top_place_regions``
+   * - T11
+     - T10 with soft blockages over channels and the south strip
+     - place
+     - -283.5
+     - -30,950
+     - +31.9
+     - 0
+     - n/a
+     - n/a
+     - ``top_place_regions``
+   * - T12
+     - T11 with gates labelled only where neighbours agree
+     - place
+     - -265.7
+     - -18,228
+     - +33.0
+     - 0
+     - n/a
+     - 247,047
+     - ``top_place_regions``
+   * - T13
+     - T12 with a spine region for the spine units, or for every unit
+     - place
+     - -755.2 to -2,256.1
+     - -60,387 to -467,693
+     - -0.2 to +32.7
+     - 0
+     - n/a
+     - n/a
+     - ``top_place_regions``
