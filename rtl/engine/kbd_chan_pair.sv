@@ -12,18 +12,19 @@ module kbd_chan_pair
   input  logic                   write_en,
   input  logic [CHAN_ADDR_W-1:0] addr,
 
-  // write chain
-  input  logic [CHAN_DATA_W-1:0] write_bus,
-  input  logic                   stage_load,
+  // write chain, moving west
+  input  logic                   stage_shift,
+  input  logic [CHAN_DATA_W-1:0] stage_in,
+  output logic [CHAN_DATA_W-1:0] stage_out,
 
-  // read chain
+  // read chain, moving east
   input  logic                   read_bank,
-  input  logic                   chain_take,
+  input  logic                   chain_load,
+  input  logic                   chain_shift,
   input  logic [CHAN_DATA_W-1:0] chain_in,
   output logic [CHAN_DATA_W-1:0] chain_out
 );
 
-  logic [CHAN_DATA_W-1:0] stage;
   logic [CHAN_DATA_W-1:0] bank0_rdata;
   logic [CHAN_DATA_W-1:0] bank1_rdata;
   logic [CHAN_DATA_W-1:0] bank0_out;
@@ -31,8 +32,8 @@ module kbd_chan_pair
 
   // write staging
   always_ff @(posedge clk) begin
-    if (stage_load) begin
-      stage <= write_bus;
+    if (stage_shift) begin
+      stage_out <= stage_in;
     end
   end
 
@@ -42,7 +43,7 @@ module kbd_chan_pair
     .ce    (bank_ce[0]),
     .we    (write_en),
     .addr  (addr),
-    .wdata (stage),
+    .wdata (stage_out),
     .rdata (bank0_rdata)
   );
 
@@ -51,18 +52,24 @@ module kbd_chan_pair
     .ce    (bank_ce[1]),
     .we    (write_en),
     .addr  (addr),
-    .wdata (stage),
+    .wdata (stage_out),
     .rdata (bank1_rdata)
   );
 
   // Output registers load every cycle. The macro holds rd_out while its
-  // enable is low, so the word stays put for the four read beats.
+  // enable is low, so the word stays put until the chain takes it.
   always_ff @(posedge clk) begin
     bank0_out <= bank0_rdata;
     bank1_out <= bank1_rdata;
   end
 
   // bank mux and read chain
-  assign chain_out = chain_take ? (read_bank ? bank1_out : bank0_out) : chain_in;
+  always_ff @(posedge clk) begin
+    if (chain_load) begin
+      chain_out <= read_bank ? bank1_out : bank0_out;
+    end else if (chain_shift) begin
+      chain_out <= chain_in;
+    end
+  end
 
 endmodule

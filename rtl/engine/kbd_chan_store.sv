@@ -38,53 +38,60 @@ module kbd_chan_store
   logic [CHAN_ADDR_W-1:0]           addr;
   logic                             read_bank;
   logic [CHAN_DATA_W-1:0]           write_bus;
-  logic [PAIRS-1:0]                 stage_load;
-  logic [PAIRS-1:0]                 chain_take;
-  logic [PAIRS:0][CHAN_DATA_W-1:0]  chain;
   logic [1:0]                       write_slice;
+  logic                             stage_shift;
+  logic                             chain_load;
+  logic                             chain_shift;
+  logic [PAIRS:0][CHAN_DATA_W-1:0]  stage;
+  logic [PAIRS:0][CHAN_DATA_W-1:0]  chain;
 
   // ==========================================================================
   // Sequencer
   // ==========================================================================
 
-  // A write moves its word down the write chain in four beats and commits
-  // the bank in its sixth cycle. A read takes the bank in its second cycle
-  // and returns four beats from its fourth. Operations never overlap, and a
-  // write waiting at the same time as a read goes first.
+  // Both chains move one pair per cycle, so that no wire of the 128-bit
+  // words spans more than one pair. A write shifts its four slices west,
+  // last slice first, and commits the bank in its sixth cycle. A read takes
+  // the bank in its second cycle, loads every pair's chain register in its
+  // fourth and shifts the word east to pair 0, which returns the four beats
+  // from the fifth cycle. Operations never overlap, and a write waiting at
+  // the same time as a read goes first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      op         <= OP_IDLE;
-      step       <= '0;
-      bank_ce    <= '0;
-      write_en   <= 1'b0;
-      stage_load <= '0;
-      chain_take <= '0;
-      beat_valid <= 1'b0;
+      op          <= OP_IDLE;
+      step        <= '0;
+      bank_ce     <= '0;
+      write_en    <= 1'b0;
+      stage_shift <= 1'b0;
+      chain_load  <= 1'b0;
+      chain_shift <= 1'b0;
+      beat_valid  <= 1'b0;
     end else begin
-      bank_ce    <= '0;
-      stage_load <= '0;
-      chain_take <= '0;
-      beat_valid <= 1'b0;
+      bank_ce     <= '0;
+      stage_shift <= 1'b0;
+      chain_load  <= 1'b0;
+      chain_shift <= 1'b0;
+      beat_valid  <= 1'b0;
       case (op)
         OP_IDLE: begin
           step <= '0;
           if (write_valid) begin
-            op            <= OP_WRITE;
-            stage_load[0] <= 1'b1;
+            op          <= OP_WRITE;
+            stage_shift <= 1'b1;
           end else if (read_req) begin
-            op                    <= OP_READ;
-            bank_ce[read_addr[8]] <= 1'b1;
-            write_en              <= 1'b0;
+            op       <= OP_READ;
+            bank_ce  <= {read_addr[8], !read_addr[8]};
+            write_en <= 1'b0;
           end
         end
         OP_WRITE: begin
           step <= step + 1'b1;
           if (step < 3'd3) begin
-            stage_load[step[1:0] + 2'd1] <= 1'b1;
+            stage_shift <= 1'b1;
           end
           if (step == 3'd3) begin
-            bank_ce[write_addr[8]] <= 1'b1;
-            write_en               <= 1'b1;
+            bank_ce  <= {write_addr[8], !write_addr[8]};
+            write_en <= 1'b1;
           end
           if (step == 3'd4) begin
             op       <= OP_IDLE;
@@ -93,11 +100,16 @@ module kbd_chan_store
         end
         default: begin
           step <= step + 1'b1;
-          if (step >= 3'd1 && step <= 3'd4) begin
-            chain_take[step[1:0] - 2'd1] <= 1'b1;
-            beat_valid                   <= 1'b1;
+          if (step == 3'd1) begin
+            chain_load <= 1'b1;
           end
-          if (step == 3'd5) begin
+          if (step >= 3'd2 && step <= 3'd4) begin
+            chain_shift <= 1'b1;
+          end
+          if (step >= 3'd2 && step <= 3'd5) begin
+            beat_valid <= 1'b1;
+          end
+          if (step == 3'd6) begin
             op <= OP_IDLE;
           end
         end
@@ -112,7 +124,7 @@ module kbd_chan_store
   // Address, bank and write bus registers
   // ==========================================================================
 
-  assign write_slice = (op == OP_IDLE) ? 2'd0 : step[1:0] + 2'd1;
+  assign write_slice = (op == OP_IDLE) ? 2'd3 : 2'd2 - step[1:0];
 
   always_ff @(posedge clk) begin
     if (op == OP_IDLE) begin
@@ -126,27 +138,30 @@ module kbd_chan_store
     if (op == OP_IDLE || (op == OP_WRITE && step < 3'd3)) begin
       write_bus <= write_data[CHAN_DATA_W * write_slice +: CHAN_DATA_W];
     end
-    beat_index <= step[1:0] - 2'd1;
+    beat_index <= step[1:0] - 2'd2;
   end
 
   // ==========================================================================
   // Facing pairs
   // ==========================================================================
 
+  assign stage[0]     = write_bus;
   assign chain[PAIRS] = '0;
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     kbd_chan_pair u_pair (
-      .clk        (clk),
-      .bank_ce    (bank_ce),
-      .write_en   (write_en),
-      .addr       (addr),
-      .write_bus  (write_bus),
-      .stage_load (stage_load[pair]),
-      .read_bank  (read_bank),
-      .chain_take (chain_take[pair]),
-      .chain_in   (chain[pair+1]),
-      .chain_out  (chain[pair])
+      .clk         (clk),
+      .bank_ce     (bank_ce),
+      .write_en    (write_en),
+      .addr        (addr),
+      .stage_shift (stage_shift),
+      .stage_in    (stage[pair]),
+      .stage_out   (stage[pair+1]),
+      .read_bank   (read_bank),
+      .chain_load  (chain_load),
+      .chain_shift (chain_shift),
+      .chain_in    (chain[pair+1]),
+      .chain_out   (chain[pair])
     );
   end
 

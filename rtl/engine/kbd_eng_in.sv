@@ -50,8 +50,7 @@ module kbd_eng_in
   // Readies
   // ==========================================================================
 
-  // Readies come straight from flops, and are low from the first edge of a
-  // reset until the first edge after it.
+  // readies from flops
   always_ff @(posedge clk) begin
     vec_ready <= rst_n && !vec_full_next;
     qr_ready  <= rst_n && !qr_full_next;
@@ -106,7 +105,7 @@ module kbd_eng_in
       sts_ready      <= 1'b0;
       sts_vec_credit <= 1'b0;
       sts_qr_credit  <= 1'b0;
-      sts_rd_idle    <= 1'b0;
+      sts_rd_idle    <= 1'b1;
     end else begin
       sts_ready      <= 1'b1;
       sts_vec_credit <= vec_pop;

@@ -39,6 +39,16 @@ module kbd_engine
 
   localparam int RANK_W = $clog2(K);
 
+  logic                                 rst_n_reg;
+  (* keep *) logic                      port_rst_n;
+  logic                                 engine_vec_ready;
+  logic                                 engine_qr_ready;
+  logic                                 engine_llr_valid;
+  logic                                 engine_sts_ready;
+  logic                                 engine_sts_vec_credit;
+  logic                                 engine_sts_qr_credit;
+  logic                                 engine_sts_rd_idle;
+
   logic                                 vec_avail;
   logic [RX_W-1:0]                      vec_head;
   logic                                 vec_pop;
@@ -92,17 +102,40 @@ module kbd_engine
   assign scan_out = '0;
 
   // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  // rst_n is registered once before any logic or clock gate enable uses it,
+  // because the search clock gate is clocked ahead of the flops. The port
+  // flops then enter reset one edge late, so the handshake and status ports
+  // are masked to keep them idle from the cycle after the first low edge.
+  // The mask has its own register, kept apart from the reset tree, because
+  // the ports have only half the period inside the engine.
+  always_ff @(posedge clk) begin
+    rst_n_reg  <= rst_n;
+    port_rst_n <= rst_n;
+  end
+
+  assign vec_ready      = engine_vec_ready && port_rst_n;
+  assign qr_ready       = engine_qr_ready && port_rst_n;
+  assign llr_valid      = engine_llr_valid && port_rst_n;
+  assign sts_ready      = engine_sts_ready && port_rst_n;
+  assign sts_vec_credit = engine_sts_vec_credit && port_rst_n;
+  assign sts_qr_credit  = engine_sts_qr_credit && port_rst_n;
+  assign sts_rd_idle    = engine_sts_rd_idle || !port_rst_n;
+
+  // ==========================================================================
   // Input buffers
   // ==========================================================================
 
   kbd_eng_in u_eng_in (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_reg),
     .vec_valid      (vec_valid),
-    .vec_ready      (vec_ready),
+    .vec_ready      (engine_vec_ready),
     .vec_data       (vec_data),
     .qr_valid       (qr_valid),
-    .qr_ready       (qr_ready),
+    .qr_ready       (engine_qr_ready),
     .qr_addr        (qr_addr),
     .qr_data        (qr_data),
     .vec_avail      (vec_avail),
@@ -113,10 +146,10 @@ module kbd_engine
     .qr_head_data   (qr_head_data),
     .qr_pop         (qr_pop),
     .read_waiting   (read_waiting),
-    .sts_ready      (sts_ready),
-    .sts_vec_credit (sts_vec_credit),
-    .sts_qr_credit  (sts_qr_credit),
-    .sts_rd_idle    (sts_rd_idle)
+    .sts_ready      (engine_sts_ready),
+    .sts_vec_credit (engine_sts_vec_credit),
+    .sts_qr_credit  (engine_sts_qr_credit),
+    .sts_rd_idle    (engine_sts_rd_idle)
   );
 
   // ==========================================================================
@@ -125,7 +158,7 @@ module kbd_engine
 
   kbd_chan_store u_chan_store (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n_reg),
     .write_valid (qr_avail),
     .write_addr  (qr_head_addr),
     .write_data  (qr_head_data),
@@ -140,7 +173,7 @@ module kbd_engine
 
   kbd_qhy u_qhy (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_reg),
     .vec_avail    (vec_avail),
     .vec_head     (vec_head),
     .vec_pop      (vec_pop),
@@ -168,14 +201,14 @@ module kbd_engine
   // every flop behind them.
   kbd_clock_gate u_search_gate (
     .clk     (clk),
-    .enable  (search_enable || !rst_n),
+    .enable  (search_enable || !rst_n_reg),
     .scan_en (scan_en),
     .gclk    (search_clk)
   );
 
   kbd_search u_search (
     .clk         (search_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n_reg),
     .pend_valid  (pend_valid),
     .pend_z      (pend_z),
     .pend_rq     (pend_rq),
@@ -204,7 +237,7 @@ module kbd_engine
 
   kbd_cand_list u_cand_list (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n_reg),
     .take        (take),
     .slot_free   (slot_free),
     .res_valid   (res_valid),
@@ -226,14 +259,14 @@ module kbd_engine
 
   kbd_clock_gate u_llr_gate (
     .clk     (clk),
-    .enable  (llr_busy || !rst_n),
+    .enable  (llr_busy || !rst_n_reg),
     .scan_en (scan_en),
     .gclk    (llr_clk)
   );
 
   kbd_llr u_llr (
     .clk         (llr_clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n_reg),
     .cfg_clip    (cfg_clip),
     .entry_valid (entry_valid),
     .entry_index (entry_index),
@@ -247,11 +280,11 @@ module kbd_engine
 
   kbd_eng_out u_eng_out (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n_reg),
     .word_push (word_push),
     .word_data (word_data),
     .word_full (word_full),
-    .llr_valid (llr_valid),
+    .llr_valid (engine_llr_valid),
     .llr_ready (llr_ready),
     .llr_data  (llr_data)
   );
