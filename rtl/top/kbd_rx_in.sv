@@ -35,6 +35,8 @@ module kbd_rx_in
   localparam int CREDIT_W = $clog2(ENG_VEC_DEPTH + 1);
 
   logic                   take;
+  logic                   ready_idle;
+  logic                   ready_after_take;
   logic                   main_valid;
   logic [RX_W-1:0]        main_data;
   logic                   skid_valid;
@@ -84,6 +86,11 @@ module kbd_rx_in
     end
   end
 
+  // ready without and with a transfer, so rx_valid enters rx_ready through
+  // a mux alone
+  assign ready_idle       = accept_allow & (main_free | ~skid_valid);
+  assign ready_after_take = accept_allow & main_free;
+
   always_ff @(posedge clk) begin
     if (!ports_live) begin
       main_valid  <= 1'b0;
@@ -94,7 +101,7 @@ module kbd_rx_in
       main_valid  <= main_valid_next;
       skid_valid  <= skid_valid_next;
       skid_select <= skid_valid_next;
-      rx_ready    <= accept_allow & ~skid_valid_next;
+      rx_ready    <= (rx_valid & rx_ready) ? ready_after_take : ready_idle;
     end
   end
 

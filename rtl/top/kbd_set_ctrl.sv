@@ -53,6 +53,9 @@ module kbd_set_ctrl
   logic [QUIET_W-1:0] quiet_count;
 
   logic            take;
+  logic            ch_seen;
+  logic            open_idle;
+  logic            open_after_take;
   logic            first_pending;
   logic            main_free;
   logic            main_load;
@@ -88,7 +91,7 @@ module kbd_set_ctrl
     state_next = state;
     case (state)
       BETWEEN: begin
-        if (ch_valid) begin
+        if (ch_seen) begin
           state_next = DRAIN;
         end
       end
@@ -104,10 +107,17 @@ module kbd_set_ctrl
       end
       default: begin
         if (quiet_done) begin
-          state_next = ch_valid ? DRAIN : BETWEEN;
+          state_next = ch_seen ? DRAIN : BETWEEN;
         end
       end
     endcase
+  end
+
+  // ch_valid is registered before it moves the state, to keep the port off
+  // the paths to rx_ready. The copy has no reset, so a request held through
+  // a core reset is seen in the first live cycle.
+  always_ff @(posedge clk) begin
+    ch_seen <= ch_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -120,7 +130,7 @@ module kbd_set_ctrl
     end
   end
 
-  // Vectors stop in the cycle after ch_valid is first seen between sets.
+  // Vectors stop two cycles after ch_valid is first seen between sets.
   assign accept_allow = run & (state_next == BETWEEN);
   assign set_open     = (state == OPEN) | (state == FLUSH);
 
@@ -155,6 +165,12 @@ module kbd_set_ctrl
 
   assign main_free = ~column_valid | column_ready;
 
+  // ready without and with a transfer, so ch_valid and the last mark enter
+  // ch_ready through a mux alone
+  assign open_idle       = run & ~(skid_valid & ~main_free) &
+                           ((state == OPEN) | ((state == DRAIN) & quiet_done & run));
+  assign open_after_take = run & (state == OPEN) & main_free & ~ch_data[CH_LAST_BIT];
+
   always_comb begin
     main_valid_next = column_valid;
     skid_valid_next = skid_valid;
@@ -180,7 +196,7 @@ module kbd_set_ctrl
       column_valid <= main_valid_next;
       skid_valid   <= skid_valid_next;
       skid_select  <= skid_valid_next;
-      ch_ready     <= run & (state_next == OPEN) & ~skid_valid_next;
+      ch_ready     <= (ch_valid & ch_ready) ? open_after_take : open_idle;
     end
   end
 

@@ -5,7 +5,7 @@
 # Run from the repository root, with the benches to run as arguments:
 # cdc, regfile, spine (the top with the behavioural engine and QR unit) and
 # smoke (the whole top against the generated cases). No argument runs the
-# first three. Every run must end in BENCH PASS.
+# first three. Every run must end in BENCH PASS. BUILD sets the build folder.
 
 set -e
 
@@ -20,13 +20,14 @@ qr_units="rtl/top/kbd_qr*.sv"
 memories="rtl/macros/fakeram_256x128.v rtl/macros/fakeram_256x64.v rtl/common/kbd_sram_256x128.sv
   rtl/common/kbd_sram_256x64.sv"
 
+build_root=${BUILD:-build/top_rtl/unit}
 failed=0
 
 # build TOP FILES...
 build() {
   top=$1
   shift
-  dir=build/top_rtl/unit/$top
+  dir=$build_root/$top
   mkdir -p "$dir"
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
     --top-module "$top" --Mdir "$dir" -o "$top" "$@" > "$dir/build.log" 2>&1 \
@@ -37,8 +38,8 @@ build() {
 run() {
   top=$1
   shift
-  log=build/top_rtl/unit/$top/run.log
-  if "build/top_rtl/unit/$top/$top" "$@" > "$log" 2>&1 && tail -n 5 "$log" | grep -q "^BENCH PASS"; then
+  log=$build_root/$top/run.log
+  if "$build_root/$top/$top" "$@" > "$log" 2>&1 && tail -n 5 "$log" | grep -q "^BENCH PASS"; then
     echo "PASS $top $*"
   else
     echo "FAIL $top $*"
