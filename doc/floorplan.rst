@@ -105,7 +105,7 @@ Region                          Units                             Box
                                 ``u_fabric_rst_sync``             density of 0.55 and at least 20 um high
 ==============================  ================================  ==================================================
 
-Synthesis names most gates by number, so a gate belongs to a unit by its connections. It takes the unit of the named cells on its signal nets where they all agree, spreading out from the named registers, and a gate between two units stays free. The cells that repair adds join the region of their neighbours in the same way before they are legalized. The density of 0.30 in ``qr_region`` leaves room for them, and a tighter box split the unit along its edge and overflowed global routing there.
+Synthesis names most gates by number, so a gate belongs to a unit by its connections. It takes the unit of the named cells on its signal nets where they all agree, spreading out from the named registers, and a gate between two units stays free. The cells that repair adds join the region of their neighbours in the same way before they are legalized, but only when they already stand within 10 um of it, so that legalization never carries a buffer away from the wire that it drives. The density of 0.30 in ``qr_region`` leaves room for them, and a tighter box split the unit along its edge and overflowed global routing there.
 
 The QR unit stands at the inner corner so that the channel-estimate pins and the QR word's hop west to the spine both start beside it. The QR word runs west over the right-column engines on M6.
 

@@ -12,7 +12,9 @@ Engine layout runs
 Each row is one run of the engine flow at the slow corner (SS, 0.63 V,
 100 C) with 5% OCV derates, 10% on the SRAMs, scan flops and clock gates.
 Timing before the clock tree is with ideal clocks, and from the clock tree
-on with the propagated tree. Overflow is the global router's count of
+on with the propagated tree. A run that went past the clock tree shows the
+timing of the clock tree stage, and a routed run that of the extracted
+final database. Overflow is the global router's count of
 overflowing tracks, and area is the cell and macro area that the layout
 tool reports. The SRAM figures rest on typical-only views and are
 estimates. Runs that decided something have a record of their own, named
@@ -287,4 +289,54 @@ reads. Runs T3 to T13 are recorded in ``top_place_regions``.
      - 0
      - n/a
      - n/a
+     - ``top_place_regions``
+   * - 11
+     - as run 10, leaf clusters of 24 sinks and 40 um
+     - cts
+     - -70.2
+     - -1,295
+     - +4.7
+     - n/a
+     - n/a
+     - n/a
+     - ``cts_leaf_clusters``
+   * - 12
+     - as run 11, SRAMs on the M4 track grid
+     - final
+     - -154.7
+     - -362
+     - -25.2
+     - 3,054
+     - 296
+     - 18,784
+     - ``route_strip_ends``
+   * - T14
+     - make flow, synthesis of 53,182 cells, as T12
+     - place
+     - -753.5
+     - -7,232
+     - +35.9
+     - 0
+     - n/a
+     - n/a
+     - ``top_place_regions``
+   * - T15
+     - T14, repair cells join a region only within 10 um of it
+     - place
+     - -197.8
+     - -2,228
+     - +32.2
+     - 0
+     - n/a
+     - n/a
+     - ``top_place_regions``
+   * - T16
+     - T15 on 53,512 cells, channel-estimate port buffers in the QR region
+     - place
+     - -105.1
+     - -105
+     - +32.2
+     - 0
+     - n/a
+     - 246,884
      - ``top_place_regions``

@@ -49,44 +49,57 @@ every other cell out of a region. The free cells and the other units were
 pushed into the channels and the south-east corner, and the worst paths
 grew to between 0.76 and 2.26 ns.
 
+On the make flow's netlist (T14) one repair buffer, whose labelled
+neighbours all lay in the register file, was carried 260 um to
+``fabric_region`` and left a 73 fF wire behind it::
+
+    5   73.25   78.86  525.15  692.86 v load_slew77374/Y (BUFx12f_ASAP7_75t_SL)
+
+Repair cells now join a region only when they already stand within 10 um
+of it (T15). The channel-estimate port buffers had been placed north-west of
+the pins, in the channel under engine 7, and now join ``qr_region`` south of
+the notch's corner (T16).
+
 3. Result
 =========
 
-The figures of the first and the chosen run are given in the following
-table.
+The figures of the first run, of T12 and of the run now built are given in
+the following table.
 
-==============================  ============  ============
-Figure                          T2            T12
-==============================  ============  ============
-WNS at SS (ps)                  -254.3        -265.7
-TNS at SS (ps)                  -32,207       -18,228
-Worst hold (ps)                 +34.0         +33.0
-Global-route overflow (tracks)  329,473       0
-Cells joined to regions         11,734        44,571
-Utilization over the L          61.90%        61.92%
-==============================  ============  ============
+==============================  ============  ============  ============
+Figure                          T2            T12           T16
+==============================  ============  ============  ============
+WNS at SS (ps)                  -254.3        -265.7        -105.1
+TNS at SS (ps)                  -32,207       -18,228       -105
+Worst hold (ps)                 +34.0         +33.0         +32.2
+Global-route overflow (tracks)  329,473       0             0
+Utilization over the L          61.90%        61.92%        61.88%
+==============================  ============  ============  ============
 
-The worst setup path of each unit after T12 is listed in the following
-table, from ``place.units.rpt``.
+T2 and T12 ran on an earlier synthesis of 59,682 cells, T16 on 53,512
+cells, and RTL changes between them account for part of the gain. The worst
+setup path of each unit after T16 is listed in the following table, from
+``place.units.rpt``.
 
 =================  ==========  =====================================================
-Unit               Slack (ps)  Cause
+Unit               Slack (ps)  Worst endpoint
 =================  ==========  =====================================================
-``u_status``       -265.7      ``rx_valid`` from the port, 250 ps outside, straight
-                               into a 32-bit counter increment
-``u_spine_qr``     -262.9      the middle stage of the QR bus follows the QR unit
-                               east, and the word crosses the right column to row 3
-``hrdata`` port    -162.5      ``hresetn`` reaches ``hrdata`` through logic only,
-                               half the ``hclk`` period in and 900 ps out
-``u_qr``           -107.5      column power sum in ``u_collect`` in one cycle
-``u_rx_in``        -77.7       ``rx_valid`` into the ready logic
-``u_spine_vec``    -15.7       row copy of the clip value
-``u_set_ctrl``     -11.4       ``ch_ready``
-engines            +40.8       worst engine input, ``u_eng_0/qr_data[106]``
+``u_rx_in``        -105.1      ``rx_ready``, from ``ch_data[111]`` through
+                               ``u_set_ctrl`` in one cycle
+``u_qr``           +15.4       ``u_square.high_q[25]``
+engines            +25.4       ``u_eng_6/qr_data[119]``
+``u_spine_vec``    +37.1       ``row_overrun[3]``
+``u_spine_qr``     +39.1       ``row_credit[3]``
+``u_spine_llr``    +43.9       ``g_row[0].data_q[90]``
+``u_status``       +51.3       ``u_vector_count.high[14]``
+ports              +51.4       ``llr_data[55]``
 =================  ==========  =====================================================
 
-The first, third and fourth rows need a register in the RTL, and placement
-cannot close them. The target of about 5% of the period (35 ps) is not met.
+Only ``rx_ready`` fails. Its path starts at the channel-estimate port with
+280 ps outside, passes the set-ordering logic at the notch's corner and
+crosses the right column to the spine in the same cycle, so it needs a
+register in the RTL. Every other endpoint meets with at least 15 ps, within
+the target of about 5% of the period.
 
 4. Not run
 ==========

@@ -88,8 +88,12 @@ set tie_high    {TIEHIx1_ASAP7_75t_R H}
 set tie_low     {TIELOx1_ASAP7_75t_R L}
 set hold_buffer BUFx2_ASAP7_75t_R
 set port_buffer BUFx2_ASAP7_75t_R
-set fill_cells {
-    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
-    DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R
-    DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
+# Fill of every flavour, since the filler must match the implant of the
+# cells beside it.
+set fill_cells {}
+foreach vt $vt_flavours {
+    set tag [dict get $vt_tags $vt]
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$tag
+    }
 }

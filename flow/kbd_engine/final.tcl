@@ -24,8 +24,10 @@ save_stage final
 # Extraction and timing
 # ============================================================================
 
-extract_parasitics -ext_model_file $rcx_rules
+# Wiring faults that the router left are counted in its own report, so the
+# extraction goes on past them to give the timing of the rest.
+extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
 write_spef $build_dir/final.spef
 report_stage final
 report_failing_units final
-report_power > $report_dir/final.power.rpt
+report_power -scene slow > $report_dir/final.power.rpt

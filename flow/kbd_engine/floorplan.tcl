@@ -94,6 +94,15 @@ set strip_high  [expr {$core_bottom + ceil(($store_top - $core_bottom) / $row_he
 create_blockage -region [list $core_left $core_bottom $strip_right $strip_low]
 create_blockage -region [list $core_left $strip_high $strip_right $core_top]
 
+# Where the strips open into the datapath, their wires fan out over the
+# cells. The first 10.8 um east of the store at strip height are kept clear
+# in global placement by soft blockages, which repair and legalization may
+# still use, because at full density the router left some 230 violations
+# there.
+set mouth_right [expr {$strip_right + 10.8}]
+create_blockage -region [list $strip_right $core_bottom $mouth_right $strip_low] -soft
+create_blockage -region [list $strip_right $strip_high $mouth_right $core_top] -soft
+
 set block [ord::get_db_block]
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -199,6 +208,35 @@ puts "SCAN swapped $swapped flops to scan flops"
 # channel. Left free, the placer pulled them towards the datapath, and the
 # macro pins' nets then overflowed the ends of the channels. Other cells may
 # still use the channels.
+# A gate joins a pair's fence only where all its outputs feed that pair's
+# registers and macros. The gates behind the chain's last register belong to
+# the datapath, and fenced into pair 0 they drew 1,600 nets through its
+# channel ends.
+proc feeds_pair_only {inst group prefix} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 0
+        }
+        foreach load [$net getITerms] {
+            set other [$load getInst]
+            if {$other eq $inst} {
+                continue
+            }
+            set in_group [expr {[$other getGroup] ne "NULL" && [[$other getGroup] getName] eq [$group getName]}]
+            set own_macro [expr {[[$other getMaster] isBlock] &&
+                [string first $prefix [string map {\\ {}} [$other getName]]] == 0}]
+            if {!$in_group && !$own_macro} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 set block [ord::get_db_block]
 for {set pair 0} {$pair < 4} {incr pair} {
     set pair_left [expr {$core_left + (3 - $pair) * $pair_width}]
@@ -223,9 +261,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
     # Gates between the registers and their macros and chain: the enable
     # logic ahead of each register, the gates that its output drives and
     # the drivers of the macros' inputs. Shared nets such as scan_en and the
-    # write bus are passed over. Synthesis merges the read chain's
-    # multiplexers across pairs, and such a gate joins the lowest pair, where
-    # the chain leaves towards the datapath.
+    # write bus are passed over.
     set neighbours {}
     foreach inst [$group getInsts] {
         foreach iterm [$inst getITerms] {
@@ -254,7 +290,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
     foreach inst [lsort -unique $neighbours] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$inst getGroup] ne "NULL" || [string match SDFH* [$master getName]] ||
-            [string match ICG* [$master getName]]} {
+            [string match ICG* [$master getName]] || ![feeds_pair_only $inst $group $prefix]} {
             continue
         }
         $group addInst $inst

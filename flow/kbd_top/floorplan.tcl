@@ -144,6 +144,109 @@ dict for {index inst} $engines {
     puts [format "floorplan: u_eng_%d at (%.3f, %.3f) %s" $index \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
 }
+
+# ============================================================================
+# Channels
+# ============================================================================
+
+# Soft blockages over the channels and over the strip under the engines.
+# Global placement keeps logic in the spine and south of the notch, while
+# port buffers and repeaters that repair adds may still stand there.
+for {set row 0} {$row < 4} {incr row} {
+    set y0 [expr {$row == 0 ? 0.0 : $bottom_y + ($row - 1) * $row_pitch + $engine_height}]
+    set y1 [expr {$bottom_y + $row * $row_pitch}]
+    create_blockage -soft -region [list $left_x $y0 $spine_x0 $y1]
+    create_blockage -soft -region [list $spine_x1 $y0 $notch_x $y1]
+}
+
+# ============================================================================
+# Taps
+# ============================================================================
+
+# Rows keep 2.16 um from the spine edge of an engine for pin access and two
+# rows from its north and south edges.
+tapcell \
+    -distance 25 \
+    -tapcell_master $tap_cell \
+    -endcap_master $tap_cell \
+    -halo_width_x 2.16 \
+    -halo_width_y 0.54
+
+# ============================================================================
+# Scan flops
+# ============================================================================
+
+# Swapped ahead of the regions, because a swapped flop is a new instance.
+# The first stage of each synchronizer goes back to a plain flop.
+set swapped [scan_swap_flops]
+set kept    [unscan_flops {*.stage1*}]
+puts "floorplan: $swapped flops swapped to scan flops, $kept synchronizer stages kept plain"
+
+# ============================================================================
+# Unit regions
+# ============================================================================
+
+# Regions are sized from the cell area of their units, with the gates that
+# synthesis names by number counted to the unit whose logic they serve
+set label       [label_units $block]
+set south_width [expr {$die_width - $notch_x}]
+
+# Register file, its reset synchronizer and the crossing handshakes on the
+# south edge, above the AHB-Lite pins
+set fabric_units   {u_regfile u_cdc u_fabric_rst_sync}
+set fabric_density 0.55
+set fabric_area    [expr {[unit_area $block $label $fabric_units] / $fabric_density}]
+set fabric_height  [on_grid [expr {max(20.0, $fabric_area / $south_width)}] $row_height]
+make_region $block fabric_region [list $notch_x 0.0 $die_width $fabric_height]
+
+# QR unit at the notch's inner corner, so that the estimate pins and the QR
+# word's hop west to the spine both start beside it. The region spans the
+# notch's width and is sized for a cell density of 0.30, which leaves room
+# for the cells that repair adds.
+set qr_density 0.30
+set qr_area    [expr {[unit_area $block $label u_qr] / $qr_density}]
+set qr_height  [on_grid [expr {max(20.0, $qr_area / $south_width)}] $row_height]
+make_region $block qr_region [list $notch_x [expr {$notch_y - $qr_height}] $die_width $notch_y]
+
+join_regions $block $unit_regions
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+set track_offset {M4 0.012 M5 0.012 M6 0.016 M7 0.016}
+set track_pitch  {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+set pin_shape    {M4 {0.5 0.024} M5 {0.024 0.5} M6 {0.5 0.032} M7 {0.032 0.5}}
+
+# Puts pins in a line along one edge, cycling through the layers; each pin is
+# moved onto the nearest track of its layer
+proc place_pin_line {names layers edge edge_at from to} {
+    set count [llength $names]
+    if {$count == 0} return
+    set step [expr {($to - $from) / max(1, $count - 1)}]
+    set index 0
+    foreach name $names {
+        set layer  [lindex $layers [expr {$index % [llength $layers]}]]
+        set offset [dict get $::track_offset $layer]
+        set pitch  [dict get $::track_pitch $layer]
+        set along  [expr {$from + $index * $step}]
+        set along  [expr {$offset + $pitch * round(($along - $offset) / $pitch)}]
+        lassign [dict get $::pin_shape $layer] width height
+        switch $edge {
+            west  { set location [list [expr {$edge_at + $width / 2}] $along] }
+            east  { set location [list [expr {$edge_at - $width / 2}] $along] }
+            south { set location [list $along [expr {$edge_at + $height / 2}]] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size [list $width $height]
+        incr index
+    }
+    puts [format "floorplan: %d pins on %s from %.3f to %.3f on %s" $count $edge $from $to [join $layers ,]]
+}
+
+set groups {rx ch llr spine_foot scan_in scan_out fabric}
+foreach group $groups {
+    set pins($group) {}
+}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -48,8 +48,21 @@ global_placement -incremental -timing_driven -density $density -pad_left 1 -pad_
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# The channel-estimate pins border engine 5, so their port buffers go into
+# the QR unit's region south of the notch's corner
+set qr_group [$block findGroup qr_region]
+foreach bterm [$block getBTerms] {
+    if {![string match ch_* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getInst] getGroup] eq "NULL"} {
+            $qr_group addInst [$iterm getInst]
+        }
+    }
+}
+
 repair_design
-join_regions $block $unit_regions
+join_regions $block $unit_regions 10
 detailed_placement
 
 # ============================================================================
@@ -58,7 +71,7 @@ detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5
-join_regions $block $unit_regions
+join_regions $block $unit_regions 10
 detailed_placement
 optimize_mirroring
 check_placement -verbose

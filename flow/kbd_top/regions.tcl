@@ -64,13 +64,29 @@ proc label_units {block} {
 
 # Puts every cell of the listed units into the region's group. Cells added
 # by repair join no group by themselves, so this runs again after each
-# repair, ahead of legalization.
-proc join_regions {block regions} {
+# repair, ahead of legalization. With a reach in um, only cells that already
+# lie within that distance of the region join, so that legalization never
+# carries a repair buffer away from the wire that it drives.
+proc join_regions {block regions {reach -1}} {
+    set dbu   [$block getDbUnitsPerMicron]
     set label [label_units $block]
     set joined 0
     dict for {inst unit} $label {
         if {![dict exists $regions $unit] || [$inst getGroup] ne "NULL"} continue
-        [$block findGroup [dict get $regions $unit]] addInst $inst
+        set group [$block findGroup [dict get $regions $unit]]
+        if {$reach >= 0} {
+            set margin [expr {round($reach * $dbu)}]
+            lassign [$inst getLocation] x y
+            set near 0
+            foreach box [[$group getRegion] getBoundaries] {
+                if {$x >= [$box xMin] - $margin && $x <= [$box xMax] + $margin &&
+                    $y >= [$box yMin] - $margin && $y <= [$box yMax] + $margin} {
+                    set near 1
+                }
+            }
+            if {!$near} continue
+        }
+        $group addInst $inst
         incr joined
     }
     puts "regions: $joined cells joined their unit's region"
