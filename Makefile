@@ -14,7 +14,7 @@ include tools/flow.mk
 # Level settings, such as the checks of the placed design
 -include $(FLOW_DIR)/$(LEVEL)/config.mk
 
-.PHONY: all synth floorplan pdn place cts route final views gds \
+.PHONY: ci ci-bench ci-engine ci-top all synth floorplan pdn place cts route final views gds \
         sram-views checks early signoff clean-level help
 .DEFAULT_GOAL := help
 
@@ -156,6 +156,27 @@ early: place $(SRAM_VIEWS)
 
 signoff: gds $(SRAM_VIEWS)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out $(BUILD_DIR)/signoff
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_DIR := build/ci
+
+ci-bench:
+	signoff run signoff/kbd_engine.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/bench_engine
+	signoff run signoff/kbd_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/bench_top
+
+ci-engine:
+	$(MAKE) views checks early LEVEL=kbd_engine
+	python3 scripts/check_flow_results.py --level kbd_engine --build build/kbd_engine --stage final
+
+ci-top: ci-engine
+	$(MAKE) checks early LEVEL=kbd_top
+	python3 scripts/check_flow_results.py --level kbd_top --build build/kbd_top --stage place
+
+ci:
+	$(MAKE) -j 2 ci-bench ci-top
 
 clean-level:
 	rm -rf $(BUILD_DIR)

@@ -17,16 +17,16 @@ The findings are listed in the following table. Rows R1 to R10 come from the fir
 ====  ==================================================  ========  ==================================================  ==================================  ==================
 ID    Failing case                                        Severity  Fix or reason for none                              Covering test or run                Status
 ====  ==================================================  ========  ==================================================  ==================================  ==================
-R1    A slot's estimate and vector phases add, because    high      The QR unit accepts one matrix every 16 cycles,     whole-slot simulation,              open
+R1    A slot's estimate and vector phases add, because    high      The QR unit accepts one matrix every 16 cycles,     whole-slot simulation,              closed
       the channel store keeps one word for each                     which gives 603,456 cycles and a margin of 14%.     ``+test=workload``
       subcarrier. At 48 cycles a matrix the slot needs
       157,248 + 551,040 = 708,288 cycles against
       705,000.
-R2    With ``llr_ready`` held low, engine 0 fills and     high      Sets and vectors are ordered by their transfers at  ``+test=sets``, ``+test=random``    open
+R2    With ``llr_ready`` held low, engine 0 fills and     high      Sets and vectors are ordered by their transfers at  ``+test=sets``, ``+test=random``    closed
       slot n's vectors wait in the spine while slot                 the ports. A set's writes wait until every earlier
       n+1's estimates overwrite the words that they                 vector has read its word, and no vector is
       still need.                                                   accepted while a set is open.
-R3    A vector prefetched during the previous search      medium    The sample point is the single channel-store read   ``+test=sets``, channel-store unit  open
+R3    A vector prefetched during the previous search      medium    The sample point is the single channel-store read   ``+test=sets``, channel-store unit  closed
       could see a write that lands before its own search            at prefetch, and the ordering of R2 makes the       bench
       starts, while the plan named the search start as              result depend on port order only.
       the sample point.
@@ -34,17 +34,17 @@ R4    Eight 84 um macros in a 119 um engine leave a 35    high      128-bit read
       um strip, and 1,037 channel-store nets must pass              registers and bank multiplexer in each pin channel  check, engine detailed route
       on about 1,130 usable M2 and M4 tracks before                 (about 270 nets at any cut), and strips kept free
       clock, scan and hold buffers.                                 of cells.
-R5    The top's ports were ready before the engines left  high      The port stages leave reset last, once every        ``+test=core_reset``,               open
+R5    The top's ports were ready before the engines left  high      The port stages leave reset last, once every        ``+test=core_reset``,               closed
       reset. A vector taken in the first cycle was                  engine's ``sts_ready`` is back, and the minimum     ``+test=reset_min``
       cleared at the engine while its dispatch-order                length covers the reset pipeline.
       entry stayed, and the gather waited forever.
-R6    After ``hresetn`` alone a status crossing that      high      Free-running handshakes that carry the whole word,  ``+test=core_reset``,               open
+R6    After ``hresetn`` alone a status crossing that      high      Free-running handshakes that carry the whole word,  ``+test=core_reset``,               closed
       sends only on change never sends again. After                 a sender that waits for acknowledge low after its   ``+test=fabric_reset``,
       ``rst_n`` alone the engines run on defaults while             reset, and core ports not ready until the first     ``+test=reset_min``
       the registers read programmed values. A four-phase            configuration word.
       sender reset in mid-transfer takes a stale
       acknowledge as completion.
-R7    48 reals and the order leave about 10.5 bits a      medium    A scale exponent in the QR word, applied to z and   ``+test=random``,                   open
+R7    48 reals and the order leave about 10.5 bits a      medium    A scale exponent in the QR word, applied to z and   ``+test=random``,                   closed
       real in 512, while the norm of a 12-bit column                to the LLR scaling, with the fixed-point formats    ``+test=workload``, QR unit bench
       needs about 16 bits. R needed a scale for each                of Q, R and z specified.
       subcarrier that z and the LLRs did not see.
@@ -59,18 +59,18 @@ R9    The top's 1.5% share did not close with one source  medium    Power is sta
 R10   The scan swap, routing growth and up to about       medium    The outline is derived from 1.35 times the          utilization check over the L,       open
       5,900 SRAM hold buffers an engine give 62.7 to                synthesized area plus 340 um2 of hold buffers in    floorplan global-route overflow
       65.6% with a 15% allowance, against the fixed 62%.            each engine.                                        check
-C1    A vector accepted with, or one cycle after, a       high      ``ch_ready`` stays low between sets. When           ``+test=sets``                      open
+C1    A vector accepted with, or one cycle after, a       high      ``ch_ready`` stays low between sets. When           ``+test=sets``                      closed
       set's first column could be detected with the old             ``ch_valid`` is seen, ``rx_ready`` falls first,
       channel word.                                                 and the first column is accepted only once no
                                                                     vector can still transfer and every vector has
                                                                     read its word. The order is stated in the
                                                                     *Interface Specification*, section 6.2.
-C2    The first AHB-Lite access after ``hresetn`` was     medium    The address-phase registers are reset by            ``+test=fabric_reset``,             open
+C2    The first AHB-Lite access after ``hresetn`` was     medium    The address-phase registers are reset by            ``+test=fabric_reset``,             closed
       lost, because the synchronizer holds the register             ``hresetn`` itself, which is released               ``+test=reset_min``
       file in reset for two more cycles and an AHB-Lite             synchronously to ``hclk``, and the data phase is
       slave cannot refuse an address phase.                         extended with ``hreadyout`` until the register
                                                                     file is out of reset.
-C3    A fabric reset alone could leave the running core   high      The sender's held word is never reset, a reset      ``+test=fabric_reset``,             open
+C3    A fabric reset alone could leave the running core   high      The sender's held word is never reset, a reset      ``+test=fabric_reset``,             closed
       with a corrupted configuration word, because the              clears only the request, and the word is reloaded   ``+test=reset_min``, crossing unit
       reset cleared request and word while the core was             only when request and synchronized acknowledge are  bench
       still capturing. The status crossing had the same             both low, in both directions.
@@ -84,11 +84,11 @@ C5    The drop along an engine's M5 straps between M6     medium    The M6 strap
       at 0.7 V, a 5.4 um strap pitch and 3.4 ohm/um give            in the floorplan. The engine's IR analysis is fed
       4.2 mV (0.6%) with ties 30 um apart.                          only at the ties, and the top checks all eight
                                                                     placements.
-L1    A ready that crosses the spine within one cycle     low       Credits for each engine's buffers and for the       ``+test=random``,                   open
+L1    A ready that crosses the spine within one cycle     low       Credits for each engine's buffers and for the       ``+test=random``,                   closed
       cannot meet timing over its length.                           gather.                                             ``+test=workload``
-L2    A synchronous reset does not reach flip-flops       low       Clock gates are held open while their domain is in  four-state reset simulation,        open
+L2    A synchronous reset does not reach flip-flops       low       Clock gates are held open while their domain is in  four-state reset simulation,        closed
       behind a closed clock gate.                                   reset.                                              ``+test=reset_min``
-L3    The merge network has to keep 12 cycles a layer at  low       The network is sized for the 12-cycle loop at       merge-sorter unit bench at K of 4,  open
+L3    The merge network has to keep 12 cycles a layer at  low       The network is sized for the 12-cycle loop at       merge-sorter unit bench at K of 4,  closed
       K of 16.                                                      every K from 4 to 16.                               8 and 16
 L4    The received-vector pins need M6 as well as M4 in   low       Received-vector pins on M4 and M6,                  floorplan global-route overflow     open
       the 12 um channel, and the channel-estimate pins              channel-estimate pins on M6 with their buffers      check, pin-side check
@@ -104,3 +104,5 @@ L8    Sign-off's utilization figure is taken over the     low       The project'
       bounding box of the L.                                        the L.
 ====  ==================================================  ========  ==================================================  ==================================  ==================
 
+
+Rows marked closed have had every covering run pass on the RTL of the same commit as this table: the ten testbench runs (117.54 M vectors/s on the workload), the unit testbenches of the engine, the QR unit and the top, the four-state reset simulation, and the whole-slot simulation, which completed one slot in 603,731 cycles of the 705,000 available. Rows R4, R8, R9, R10, C4, C5, L4, L7 and L8 wait for layout, crossing, IR-drop and flat-timing runs that have not passed yet.

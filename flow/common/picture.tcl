@@ -8,6 +8,11 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lef_files] {
     read_lef $lef
 }
+if {[info exists ::env(PICTURE_LEFS)]} {
+    foreach lef $::env(PICTURE_LEFS) {
+        read_lef $lef
+    }
+}
 read_def $::env(PICTURE_DEF)
 
 gui::set_display_controls "Instances/Physical/*" visible false
