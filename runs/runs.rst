@@ -310,6 +310,16 @@ reads. Runs T3 to T13 are recorded in ``top_place_regions``.
      - 296
      - 18,784
      - ``route_strip_ends``
+   * - 13
+     - 34,404 cells, read and write chains registered a pair at a time, registered reset
+     - cts
+     - -126.3
+     - -992
+     - +7.8
+     - n/a
+     - n/a
+     - n/a
+     - ``chain_registers``
    * - T14
      - make flow, synthesis of 53,182 cells, as T12
      - place
