@@ -170,10 +170,14 @@ ci-bench:
 ci-engine:
 	$(MAKE) views checks early LEVEL=kbd_engine
 	python3 scripts/check_flow_results.py --level kbd_engine --build build/kbd_engine --stage final
+	python3 scripts/scan_shift.py --level kbd_engine --stage place
+	scripts/xcheck_reset.sh kbd_engine
 
 ci-top: ci-engine
 	$(MAKE) checks early LEVEL=kbd_top
 	python3 scripts/check_flow_results.py --level kbd_top --build build/kbd_top --stage place
+	python3 scripts/scan_shift.py --level kbd_top --stage place
+	scripts/xcheck_reset.sh kbd_top
 
 ci:
 	$(MAKE) -j 2 ci-bench ci-top

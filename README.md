@@ -27,6 +27,8 @@ Figures come from the runs named, recorded in `runs/`, on the RTL of commit 5689
 | Top hold at SS after placement | 0 ps | +32.2 ps | top run T16 | met at placement |
 | Utilization over the L | 62% | 61.9% | top run T16, scripts/check_top_floorplan.py | met |
 | Early sign-off of the top (constraints, taps) | PARTIAL, nothing failing | PARTIAL, nothing failing | `make early LEVEL=kbd_top` on T16 | met |
+| Scan shift through every chain | all chains | 8 engine chains of 1,124 to 1,125 flops and 40 top chains of 239 to 2,599 flops pass | scripts/scan_shift.py on the placed netlists | met |
+| No control output unknown after reset (four-state) | none | none at either level | scripts/xcheck_reset.sh | met |
 | SLVT share | at most 35% | not yet measured on the final netlists | | open |
 | Static IR drop, engine 0.5%, top 1.5% | | not run | | open |
 | Flat timing across both levels | | not run | | open |
@@ -60,10 +62,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci THREADS=4
 
-It runs `signoff run --only lock,design,bench` at both levels and the mutants at the top, takes the engine through detailed routing to its views and the top through placement, runs the early sign-off and the floorplan checks on each placed level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs changes.
+It runs `signoff run --only lock,design,bench` at both levels and the mutants at the top, takes the engine through detailed routing to its views and the top through placement, runs the early sign-off, the floorplan checks, the scan shift simulation and the four-state reset check on each level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs changes.
 
 ## What is closed and what is open
 
 Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, the testbench at both levels with the workload's throughput, the whole-slot budget, the review findings whose covering runs now pass (`doc/design_review.rst`), the SDC of both levels in both modes, and placement of both levels on their designed floorplans.
 
-Open: placed timing within 5% of the period at either level, the engine's router violations, the mutants verdict, scan chains at the top, the top's clock tree and routing, the engine's hand-off views from a clean route, flat timing, IR drop, equivalence, DRC and LVS, coverage and the RTL freeze.
+Open: placed timing within 5% of the period at either level, the engine's router violations, the mutants verdict, the top's clock tree and routing, the engine's hand-off views from a clean route, flat timing, IR drop, equivalence, DRC and LVS, coverage and the RTL freeze.
