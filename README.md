@@ -23,7 +23,7 @@ Figures come from the runs named, recorded in `runs/`, on the RTL of commit 5689
 | Top's own cells (planned 32,000, limit 64,000) | 64,000 | 53,512 | synthesis, run T16 | within limit, 67% over the estimate (the QR unit holds 38,000) |
 | Engine setup at SS, 709 ps | 0 ps (target at placement -35 ps) | -126.3 ps after the clock tree | engine run 13 | open |
 | Engine router violations | 0 | 296 | engine run 12 | open |
-| Top setup at SS after placement | 0 ps (target -35 ps) | -105.1 ps | top run T16 | open |
+| Top setup at SS after placement | 0 ps (target -35 ps) | -105.1 ps, estimate (engine abstract of the planned size, engine timing from its half-period budgets) | top run T16 | open |
 | Top hold at SS after placement | 0 ps | +32.2 ps | top run T16 | met at placement |
 | Utilization over the L | 62% | 61.9% | top run T16, scripts/check_top_floorplan.py | met |
 | Early sign-off of the top (constraints, taps) | PARTIAL, nothing failing | PARTIAL, nothing failing | `make early LEVEL=kbd_top` on T16 | met |
