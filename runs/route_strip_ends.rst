@@ -40,8 +40,12 @@ two chains. Hold is not repaired after detailed routing yet.
 Soft placement blockages now cover the first 10.8 um east of the store at
 the height of each strip, so that global placement leaves room there for
 the wires and only repair and legalization use it. The RTL has since
-registered the read chain in each pair, which the fences follow: a gate
-joins a pair's fence only where its outputs feed that pair alone.
+registered the read chain in each pair. The fences follow it: a gate joins
+a pair's fence only where its outputs feed that pair alone, walking back up
+to four gates from the pair's registers and macros. A first version took
+one level of gates only, which left the enable logic of the new chain
+registers 180 um away in the datapath (placed WNS -158 ps), and hold repair
+then put 1,800 buffers into the channel of pair 3.
 
 4. Result
 =========

@@ -350,3 +350,13 @@ reads. Runs T3 to T13 are recorded in ``top_place_regions``.
      - n/a
      - 246,884
      - ``top_place_regions``
+   * - T17
+     - T16 with the routed engine's abstract (253.368 x 125.550 um), outline derived again to 849.6 x 566.4 um
+     - place
+     - -165.3
+     - n/a
+     - n/a
+     - 3
+     - n/a
+     - 61.92% of the L
+     - ``top_real_abstract``

@@ -19,11 +19,14 @@ def pending_keys(path):
 
 
 def worst_slack(report):
+    slacks = []
     for line in report.read_text().splitlines():
         match = re.match(r"\s*(-?\d+(\.\d+)?)\s+slack\b", line)
         if match:
-            return float(match.group(1))
-    raise ValueError(f"{report}: no slack line")
+            slacks.append(float(match.group(1)))
+    if not slacks:
+        raise ValueError(f"{report}: no slack line")
+    return min(slacks)
 
 
 def main():

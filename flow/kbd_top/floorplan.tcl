@@ -36,9 +36,12 @@ proc on_grid {value step {how floor}} {
 
 # Bounding box of 3:2 from the area derivation, notched at the north-east
 # corner for the channel-estimation block. Widths are kept on a multiple of
-# the site and the M4/M5 track pitch, heights on the row pitch.
-set box_width          817.7
-set box_height         545.1
+# the site and the M4/M5 track pitch, heights on the row pitch. The area
+# comes from the routed engine's abstract (253.368 x 125.550 um) and the
+# top's synthesized cell area of 8,938 um2 times 1.35:
+# (8 x 31,810 + 12,066) / 0.62 / 0.895 = 480,300 um2 of box.
+set box_width          849.6
+set box_height         566.4
 set notch_width_share  0.30
 set notch_height_share 0.35
 

@@ -2,7 +2,7 @@
 
 The subsystem detects four spatial layers of 64-QAM on every data subcarrier of one 100 MHz carrier. A sorted-QR unit at the top turns each subcarrier's 4x4 channel estimate into Q^H, R and a column order, and writes them into the one of eight detector engines that owns the subcarrier. Each engine forms Q^H·y, runs a breadth-first K-best search over eight real layers, and forms max-log LLRs from the survivors. It is built in ASAP7 at 1.41 GHz as two levels: the top `kbd_top` (an L-shaped outline) and the hardened engine `kbd_engine`, placed eight times in two mirrored columns around a spine. The survivor count is `kbd_pkg::K = 4`, the value that brought the engine nearest its cell estimate (runs/r01_k_sizing.rst).
 
-![Top level after placement: eight engines in two columns around the spine, with the QR unit and register file south of the notch](doc/images/kbd_top_place.png)
+![Top level after placement (run T16): eight engines in two columns around the spine, with the QR unit and register file south of the notch](doc/images/kbd_top_place.png)
 
 The engine after detailed routing is in `doc/images/kbd_engine_final.png`.
 
@@ -20,16 +20,15 @@ Figures come from the runs named, recorded in `runs/`, on the RTL of commit 5689
 | Testbench runs at both levels (lock, design, bench) | pass | pass, 10 runs | `signoff run --only lock,design,bench` | met |
 | Mutants | 26 of 30, 14 of 20 | not yet measured | first run after the front-end fix in progress | open |
 | Engine cells (planned 34,000, limit 68,000) | 68,000 | 34,404 | synthesis, run 13 | met |
-| Top's own cells (planned 32,000, limit 64,000) | 64,000 | 53,512 | synthesis, run T16 | within limit, 67% over the estimate (the QR unit holds 38,000) |
+| Top's own cells (planned 32,000, limit 64,000) | 64,000 | 53,512 | synthesis, run T17 | within limit, 67% over the estimate (the QR unit holds 38,000) |
 | Engine setup at SS, 709 ps | 0 ps (target at placement -35 ps) | -126.3 ps after the clock tree | engine run 13 | open |
 | Engine router violations | 0 | 296 | engine run 12 | open |
-| Top setup at SS after placement | 0 ps (target -35 ps) | -105.1 ps, estimate (engine abstract of the planned size, engine timing from its half-period budgets) | top run T16 | open |
-| Top hold at SS after placement | 0 ps | +32.2 ps | top run T16 | met at placement |
-| Utilization over the L | 62% | 61.9% | top run T16, scripts/check_top_floorplan.py | met |
-| Early sign-off of the top (constraints, taps) | PARTIAL, nothing failing | PARTIAL, nothing failing | `make early LEVEL=kbd_top` on T16 | met |
+| Top setup at SS after placement | 0 ps (target -35 ps) | -165.3 ps with the routed engine's abstract (-105.1 ps on the planned abstract, run T16) | top run T17 | open |
+| Utilization over the L | 62% | 61.92% | top run T17, scripts/check_top_floorplan.py | met |
+| Early sign-off of the top (constraints, taps) | PARTIAL, nothing failing | PARTIAL, nothing failing | `make early LEVEL=kbd_top` on T16 (T17 not yet run) | met on T16 |
 | Scan shift through every chain | all chains | 8 engine chains of 1,124 to 1,125 flops and 40 top chains of 239 to 2,599 flops pass | scripts/scan_shift.py on the placed netlists | met |
 | No control output unknown after reset (four-state) | none | none at either level | scripts/xcheck_reset.sh | met |
-| SLVT share | at most 35% | not yet measured on the final netlists | | open |
+| SLVT share | at most 35% | engine 6.3%, top 15.5% (placed netlists) | scripts/check_vt_share.py, runs 13 and T17 | met at placement |
 | Static IR drop, engine 0.5%, top 1.5% | | not run | | open |
 | Flat timing across both levels | | not run | | open |
 | Equivalence of the routed netlists | | not run | | open |
