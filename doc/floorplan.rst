@@ -32,6 +32,8 @@ Height H                         W / 1.5                                        
 
 The engine outline of 238.032 x 123.480 um is the architecture's estimate on the site and row grid, because the engine's abstract is not final. The outline is derived again with that abstract, and the figures below then change with it.
 
+With the routed engine's abstract (253.368 x 125.550 um, 31,810 um2) and the top's synthesized cell area of 8,938 um2, the L core is (8 x 31,810 + 1.35 x 8,938) / 0.62 = 429,900 um2 and the box 480,300 um2, so the outline is 849.6 x 566.4 um. The floorplan script uses this outline, which places at 61.92% over the L (top run T17). The tables of this document still give the earlier outline.
+
 The floorplan stage keeps W on a multiple of 0.432 um, which is a whole number of sites and of M4 and M5 tracks, and H on the row pitch of 0.27 um. The notch corner is kept on the site and row grid. The outline as built is given in the following table. Coordinates are in um from the die's south-west corner.
 
 ==========================  ==========================
