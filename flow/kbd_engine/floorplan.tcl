@@ -211,7 +211,8 @@ puts "SCAN swapped $swapped flops to scan flops"
 # A gate joins a pair's fence only where all its outputs feed that pair's
 # registers and macros. The gates behind the chain's last register belong to
 # the datapath, and fenced into pair 0 they drew 1,600 nets through its
-# channel ends.
+# channel ends. Left out, the enable logic of the chain registers stood
+# 180 um away in the datapath.
 proc feeds_pair_only {inst group prefix} {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -258,43 +259,44 @@ for {set pair 0} {$pair < 4} {incr pair} {
         }
     }
 
-    # Gates between the registers and their macros and chain: the enable
-    # logic ahead of each register, the gates that its output drives and
-    # the drivers of the macros' inputs. Shared nets such as scan_en and the
-    # write bus are passed over.
-    set neighbours {}
-    foreach inst [$group getInsts] {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$iterm isClocked] || [llength [$net getITerms]] > 6} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                lappend neighbours [$other getInst]
-            }
-        }
-    }
+    # Logic ahead of the pair's registers and macros, walked back from their
+    # inputs for up to four gates. A gate joins where all its outputs feed
+    # the pair, so the walk stops at shared logic such as the write bus.
+    set frontier {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] && [string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {[$iterm isInputSignal] && $net ne "NULL" && [llength [$net getITerms]] <= 3} {
-                    foreach other [$net getITerms] {
-                        lappend neighbours [$other getInst]
-                    }
-                }
-            }
+        if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq [$group getName]} {
+            lappend frontier $inst
+        } elseif {[[$inst getMaster] isBlock] && [string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+            lappend frontier $inst
         }
     }
     set gates 0
-    foreach inst [lsort -unique $neighbours] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$inst getGroup] ne "NULL" || [string match SDFH* [$master getName]] ||
-            [string match ICG* [$master getName]] || ![feeds_pair_only $inst $group $prefix]} {
-            continue
+    for {set level 0} {$level < 4 && [llength $frontier] > 0} {incr level} {
+        set next {}
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isInputSignal] || [$iterm isClocked] || $net eq "NULL"} {
+                    continue
+                }
+                foreach driver_pin [$net getITerms] {
+                    if {![$driver_pin isOutputSignal]} {
+                        continue
+                    }
+                    set driver [$driver_pin getInst]
+                    set master [$driver getMaster]
+                    if {[$master isBlock] || [$driver getGroup] ne "NULL" ||
+                        [string match SDFH* [$master getName]] || [string match ICG* [$master getName]] ||
+                        [string match TIE* [$master getName]] || ![feeds_pair_only $driver $group $prefix]} {
+                        continue
+                    }
+                    $group addInst $driver
+                    lappend next $driver
+                    incr gates
+                }
+            }
         }
-        $group addInst $inst
-        incr gates
+        set frontier $next
     }
     puts "FENCE pair $pair: $members registers and $gates gates in its pin channel"
 }

@@ -25,7 +25,7 @@ Figures come from the runs named, recorded in `runs/`, on the RTL of commit 5689
 | Engine router violations | 0 | 296 | engine run 12 | open |
 | Top setup at SS after placement | 0 ps (target -35 ps) | -165.3 ps with the routed engine's abstract (-105.1 ps on the planned abstract, run T16) | top run T17 | open |
 | Utilization over the L | 62% | 61.92% | top run T17, scripts/check_top_floorplan.py | met |
-| Early sign-off of the top (constraints, taps) | PARTIAL, nothing failing | PARTIAL, nothing failing | `make early LEVEL=kbd_top` on T16 (T17 not yet run) | met on T16 |
+| Early sign-off of the top (constraints, taps) | PARTIAL, nothing failing | PARTIAL, nothing failing | `make early LEVEL=kbd_top` on T16 and on T17 | met |
 | Scan shift through every chain | all chains | 8 engine chains of 1,124 to 1,125 flops and 40 top chains of 239 to 2,599 flops pass | scripts/scan_shift.py on the placed netlists | met |
 | No control output unknown after reset (four-state) | none | none at either level | scripts/xcheck_reset.sh | met |
 | SLVT share | at most 35% | engine 6.3%, top 15.5% (placed netlists) | scripts/check_vt_share.py, runs 13 and T17 | met at placement |
