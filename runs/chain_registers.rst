@@ -52,3 +52,20 @@ A register-to-register hop through one multiplexer should take a few cells, so
 the 11 to 13 cells point at the placement of the chain registers against
 their fences, or at buffering of the shift enables. That is the next thing to
 read in the placed database. The run was not routed.
+
+4. Second fix
+=============
+
+The placed database showed the chain registers inside their pair's fence
+and their enable and multiplexer logic about 180 um away in the datapath,
+because a gate joined a fence only when it was next to a fenced register.
+The floorplan now walks back up to four gates from each fenced register and
+macro input, and adds a gate to the pair's fence where all its outputs feed
+that pair. Run 14 after the clock tree::
+
+   STAGE cts wns -6.8 tns -6.8 hold -19.5
+   u_chan_store.g_pair[3].u_pair.u_bank0  -6.8 ps  stage_out[81] -> u_macro/wd_in[81]
+
+Setup is within 5% of the period. Hold misses by 19.5 ps after 3,434 hold
+buffers, because setup repair could not win back the slack that hold repair
+took; it is repaired again after routing. Run 14 was not routed.

@@ -320,6 +320,16 @@ reads. Runs T3 to T13 are recorded in ``top_place_regions``.
      - n/a
      - n/a
      - ``chain_registers``
+   * - 14
+     - as run 13, chain enable logic walked back four gates into each pair's fence
+     - cts
+     - -6.8
+     - -7
+     - -19.5
+     - n/a
+     - n/a
+     - n/a
+     - ``chain_registers``
    * - T14
      - make flow, synthesis of 53,182 cells, as T12
      - place

@@ -10,7 +10,7 @@ The engine after detailed routing is in `doc/images/kbd_engine_final.png`.
 
 ## Targets and measured results
 
-Figures come from the runs named, recorded in `runs/`, on the RTL of commit 5689fc3 unless the run says otherwise. The engine's SRAM views are typical-only, so every timing figure that includes an SRAM path is an estimate.
+Figures come from the runs named, recorded in `runs/`, on the RTL of commit 4f4907f, the last RTL change, unless the run says otherwise. The engine's SRAM views are typical-only, so every timing figure that includes an SRAM path is an estimate.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -21,7 +21,7 @@ Figures come from the runs named, recorded in `runs/`, on the RTL of commit 5689
 | Mutants | 26 of 30, 14 of 20 | not yet measured | first run after the front-end fix in progress | open |
 | Engine cells (planned 34,000, limit 68,000) | 68,000 | 34,404 | synthesis, run 13 | met |
 | Top's own cells (planned 32,000, limit 64,000) | 64,000 | 53,512 | synthesis, run T17 | within limit, 67% over the estimate (the QR unit holds 38,000) |
-| Engine setup at SS, 709 ps | 0 ps (target at placement -35 ps) | -126.3 ps after the clock tree | engine run 13 | open |
+| Engine setup at SS, 709 ps | 0 ps (target before routing -35 ps) | -6.8 ps after the clock tree, hold -19.5 ps | engine run 14 | placement target met, routing open |
 | Engine router violations | 0 | 296 | engine run 12 | open |
 | Top setup at SS after placement | 0 ps (target -35 ps) | -165.3 ps with the routed engine's abstract (-105.1 ps on the planned abstract, run T16) | top run T17 | open |
 | Utilization over the L | 62% | 61.92% | top run T17, scripts/check_top_floorplan.py | met |
@@ -67,4 +67,4 @@ It runs `signoff run --only lock,design,bench` at both levels and the mutants at
 
 Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, the testbench at both levels with the workload's throughput, the whole-slot budget, the review findings whose covering runs now pass (`doc/design_review.rst`), the SDC of both levels in both modes, and placement of both levels on their designed floorplans.
 
-Open: placed timing within 5% of the period at either level, the engine's router violations, the mutants verdict, the top's clock tree and routing, the engine's hand-off views from a clean route, flat timing, IR drop, equivalence, DRC and LVS, coverage and the RTL freeze.
+Open: placed timing within 5% of the period at the top, setup and hold of a routed engine, the engine's router violations, the mutants verdict, the top's clock tree and routing, the engine's hand-off views from a clean route, flat timing, IR drop, equivalence, DRC and LVS, coverage and the RTL freeze.
