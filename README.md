@@ -18,7 +18,7 @@ Figures come from the runs named, recorded in `runs/`, on the RTL of commit 4f49
 | One slot, estimates then vectors | 705,000 cycles | 603,731 cycles | whole-slot simulation (tests/slot) | met |
 | Latency rx port to engine, engine to llr port | 5 cycles | 4 cycles each | top unit testbench | met |
 | Testbench runs at both levels (lock, design, bench) | pass | pass, 10 runs | `signoff run --only lock,design,bench` | met |
-| Mutants | 26 of 30, 14 of 20 | not yet measured | first run after the front-end fix in progress | open |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (80%); the control draw passes | `signoff run --only mutants` at the top, 1,777 s | open |
 | Engine cells (planned 34,000, limit 68,000) | 68,000 | 34,404 | synthesis, run 13 | met |
 | Top's own cells (planned 32,000, limit 64,000) | 64,000 | 53,512 | synthesis, run T17 | within limit, 67% over the estimate (the QR unit holds 38,000) |
 | Engine setup at SS, 709 ps | 0 ps (target before routing -35 ps) | -6.8 ps after the clock tree, hold -19.5 ps | engine run 14 | placement target met, routing open |
@@ -35,6 +35,21 @@ Figures come from the runs named, recorded in `runs/`, on the RTL of commit 4f49
 | DRC and LVS | | not run | | open |
 
 Open misses that the flow's own check tolerates are listed in `signoff/pending` with their figures.
+
+## Surviving mutants
+
+The first mutant run at the top left six survivors in the general draw, each a place where the testbench needs a better test (no design or test was changed to remove one):
+
+| Place | Mutant |
+|---|---|
+| `rtl/top/kbd_qr_step.sv:353` | `u_qr.u_step_0.rho_first` stuck at 1 in `if (rho_first)` |
+| `rtl/top/kbd_status.sv:114` | the overrun counter's increment condition stuck at 0 (no port can provoke an overrun) |
+| `rtl/top/kbd_qr.sv:540` | the value after `out_valid <= 1'b0;` stuck at 0 in `out_valid <= 1'b1;` |
+| `rtl/top/kbd_llr_out.sv:54` | `main_free` stuck at 1 in `~main_free` (skid select) |
+| `rtl/top/kbd_spine_llr.sv:116` | row 1's gather clock-gate enable stuck at 1 |
+| `rtl/common/kbd_clock_gate.sv:12` | engine 7's LLR-former clock-gate enable stuck at 1 |
+
+Two control-draw survivors (`kbd_chan_store.sv:138`, `kbd_qr_collect.sv:345`) are within that draw's bar.
 
 ## Layout of the repository
 
