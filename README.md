@@ -49,7 +49,7 @@ The first mutant run at the top left six survivors in the general draw, each a p
 | `rtl/top/kbd_spine_llr.sv:116` | row 1's gather clock-gate enable stuck at 1 |
 | `rtl/common/kbd_clock_gate.sv:12` | engine 7's LLR-former clock-gate enable stuck at 1 |
 
-Two control-draw survivors (`kbd_chan_store.sv:138`, `kbd_qr_collect.sv:345`) are within that draw's bar.
+Survivor 10 needs a run that provokes an overrun and reads the count, 12 a run that holds the QR word waiting, and 18 a run that fills the skid register behind a full main register; the two clock-gate survivors change only data while valid is low or power. Two control-draw survivors (`kbd_chan_store.sv:138`, `kbd_qr_collect.sv:345`) are within that draw's bar.
 
 ## Layout of the repository
 
@@ -82,4 +82,4 @@ It runs `signoff run --only lock,design,bench` at both levels and the mutants at
 
 Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, the testbench at both levels with the workload's throughput, the whole-slot budget, the review findings whose covering runs now pass (`doc/design_review.rst`), the SDC of both levels in both modes, and placement of both levels on their designed floorplans.
 
-Open: placed timing within 5% of the period at the top, setup and hold of a routed engine, the engine's router violations, the mutants verdict, the top's clock tree and routing, the engine's hand-off views from a clean route, flat timing, IR drop, equivalence, DRC and LVS, coverage and the RTL freeze.
+Open: the engine's synthesized netlist passes the engine testbench in the four-state simulator but fails at the first LLR word when built in Verilator, cause not found; placed timing within 5% of the period at the top, setup and hold of a routed engine, the engine's router violations, the mutants verdict, the top's clock tree and routing, the engine's hand-off views from a clean route, flat timing, IR drop, equivalence, DRC and LVS, coverage and the RTL freeze.
