@@ -45,7 +45,9 @@ a pair's fence only where its outputs feed that pair alone, walking back up
 to four gates from the pair's registers and macros. A first version took
 one level of gates only, which left the enable logic of the new chain
 registers 180 um away in the datapath (placed WNS -158 ps), and hold repair
-then put 1,800 buffers into the channel of pair 3.
+then put 1,800 buffers into the channel of pair 3. Gates that drive a
+pair's SRAM inputs join its fence even where they also feed the next pair's
+staging registers, because the write chain now passes them on.
 
 4. Result
 =========
@@ -65,3 +67,15 @@ The table compares the first routed run with the run after the fix.
      - 296
      - -154.7
      - -25.2
+   * - soft blockages, chains registered, fences over the gate cones
+     - 12
+     - 0
+     - -45.3
+     - -25.2
+
+After the fix the router closed with no violation in 15 minutes, and
+``check_wiring`` found no fault. The extracted database misses setup by
+45 ps on six staging registers of pair 3, fed from pair 2 across the strip
+(17 cells, most of them hold buffers ahead of the SRAM data pins), and hold
+by 25 ps from ``scan_in[7]`` and ``scan_in[6]`` into the first flop of their
+chains. Neither is repaired after detailed routing yet.

@@ -370,3 +370,50 @@ reads. Runs T3 to T13 are recorded in ``top_place_regions``.
      - n/a
      - 61.92% of the L
      - ``top_real_abstract``
+   * - 13
+     - RTL with the read and write chains registered in each pair (34,404 cells), fence of one gate level
+     - global route
+     - -126.3
+     - -992
+     - +7.8
+     - 177,851
+     - n/a
+     - n/a
+     - ``route_strip_ends``
+   * - 14
+     - as run 13, fence over four gate levels
+     - global route
+     - -6.8
+     - -6.8
+     - -19.5
+     - 10,832
+     - n/a
+     - n/a
+     - ``route_strip_ends``
+   * - 15
+     - as run 14, all layers at 85% in global routing
+     - global route
+     - -6.8
+     - -6.8
+     - -19.5
+     - 6,520
+     - n/a
+     - n/a
+     - ``route_strip_ends``
+   * - 16
+     - as run 15, write data drivers in their pair's fence
+     - GDS and views
+     - -45.3
+     - -231
+     - -25.2
+     - 12
+     - 0
+     - 19,086
+     - ``route_strip_ends``
+
+Run 16 met setup and hold at the clock tree stage (+1.6 ps, hold +7.9 ps).
+The figures in its row are those of the extracted final database, at 62%
+utilization with 44,252 cells, of which 6.9% are SLVT.
+Run 16 was started again from the same netlist after a change of comments
+in the floorplan script. Every stage from the floorplan on wrote the same
+database, so the final database, the views and the GDS were kept.

@@ -77,5 +77,5 @@ and ``u_eng_5`` moved up by 3 um::
 Both runs used an engine abstract of the architecture's estimated size and a
 timing view built from the engine's half-period budgets, and the top netlist
 came from a synthesis that allowed the reset synchronizers' flip-flops with
-clear, which the common platform settings barred at the time. The outline is derived again
-once the engine's abstract is final.
+clear, which the common platform settings barred at the time. The outline
+is derived again once the engine's abstract is final.

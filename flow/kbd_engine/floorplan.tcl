@@ -208,19 +208,22 @@ puts "SCAN swapped $swapped flops to scan flops"
 # channel. Left free, the placer pulled them towards the datapath, and the
 # macro pins' nets then overflowed the ends of the channels. Other cells may
 # still use the channels.
-# A gate joins a pair's fence only where all its outputs feed that pair's
-# registers and macros. The gates behind the chain's last register belong to
-# the datapath, and fenced into pair 0 they drew 1,600 nets through its
-# channel ends. Left out, the enable logic of the chain registers stood
-# 180 um away in the datapath.
+
+# A gate joins a pair's fence where it drives the pair's macros, or where
+# all its outputs feed that pair's registers and macros. The write data
+# drivers also feed the next pair's staging registers. The gates behind the
+# chain's last register belong to the datapath, and fenced into pair 0 they
+# drew 1,600 nets through its channel ends.
 proc feeds_pair_only {inst group prefix} {
+    set drives_macro 0
+    set leaves_pair  0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL"} {
             continue
         }
         if {[llength [$net getBTerms]] > 0} {
-            return 0
+            set leaves_pair 1
         }
         foreach load [$net getITerms] {
             set other [$load getInst]
@@ -230,12 +233,14 @@ proc feeds_pair_only {inst group prefix} {
             set in_group [expr {[$other getGroup] ne "NULL" && [[$other getGroup] getName] eq [$group getName]}]
             set own_macro [expr {[[$other getMaster] isBlock] &&
                 [string first $prefix [string map {\\ {}} [$other getName]]] == 0}]
-            if {!$in_group && !$own_macro} {
-                return 0
+            if {$own_macro} {
+                set drives_macro 1
+            } elseif {!$in_group} {
+                set leaves_pair 1
             }
         }
     }
-    return 1
+    return [expr {$drives_macro || !$leaves_pair}]
 }
 
 set block [ord::get_db_block]
@@ -260,8 +265,9 @@ for {set pair 0} {$pair < 4} {incr pair} {
     }
 
     # Logic ahead of the pair's registers and macros, walked back from their
-    # inputs for up to four gates. A gate joins where all its outputs feed
-    # the pair, so the walk stops at shared logic such as the write bus.
+    # inputs for up to four gates, so that the walk stops at shared logic
+    # such as the write bus. With one gate level only, the enable logic of
+    # the chain registers stood 180 um away in the datapath.
     set frontier {}
     foreach inst [$block getInsts] {
         if {[$inst getGroup] ne "NULL" && [[$inst getGroup] getName] eq [$group getName]} {
@@ -271,7 +277,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
         }
     }
     set gates 0
-    for {set level 0} {$level < 4 && [llength $frontier] > 0} {incr level} {
+    for {set depth 0} {$depth < 4 && [llength $frontier] > 0} {incr depth} {
         set next {}
         foreach inst $frontier {
             foreach iterm [$inst getITerms] {

@@ -3,7 +3,6 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/procs.tcl
-source $::env(FLOW_DIR)/common/vt_budget.tcl
 
 open_stage_corners cts
 set_dont_use $dont_use_cells
@@ -19,13 +18,11 @@ run_hook route_setup
 # The engine routes on M1 to M5. M1 serves pin access only, so the router
 # starts at M2, and the clock keeps to M4 and M5.
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M4 0.25
 
-# The pin channels leave only through their ends, on the vertical layers,
-# which carry a third of the demand elsewhere.
-set_global_routing_layer_adjustment M3 0.15
-set_global_routing_layer_adjustment M5 0.15
+# Every layer keeps 85% of its capacity in global routing. The store's
+# traffic leaves the pin channels on M3 and M5 and crosses to the datapath
+# on M2 and M4 in the strips, and at 75% the strips came out 12% short.
+set_global_routing_layer_adjustment M2-M5 0.15
 global_route -congestion_report_file $report_dir/route.congestion.rpt -verbose
 
 estimate_parasitics -global_routing
@@ -46,6 +43,11 @@ report_stage global_route
 detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
     -output_drc $report_dir/route.drc.rpt -verbose 1
 check_wiring
+
+set drc_file [open $report_dir/route.drc.rpt]
+set violations [regexp -all {violation type} [read $drc_file]]
+close $drc_file
+puts "ROUTE $violations router violations"
 
 # ============================================================================
 # Save
