@@ -24,6 +24,7 @@ LAYOUT_CMD = klayout -zz
 # Simulation and equivalence
 SIM_CMD   = poppy sim
 EQUIV_CMD = eqcheck --config
+include tools/equiv.mk
 
 # Tool version check, run ahead of every stage
 TOOL_CHECK = gatesyn --version | grep -q ' $(SYNTH_VERSION) ' \

@@ -51,7 +51,14 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # took SLVT from 9.7% to 4.1% of cells for 0.4% more area.
 set_layout_estimate -figures {leak_price 0.15}
 
-synthesize
+# Inner stages for the equivalence check
+# They guide the checker only and leave the netlist unchanged, so the
+# layout stages, which key on its hash, stay current.
+set stage_args {}
+if {[info exists ::env(SYNTH_STAGES)]} {
+    lappend stage_args -stages $::env(SYNTH_STAGES)
+}
+synthesize {*}$stage_args
 report_results
 report_cell_usage      > $out_dir/$level.cells.rpt
 report_checks          > $out_dir/$level.timing.rpt
