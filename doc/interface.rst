@@ -104,7 +104,10 @@ Skid buffer full, its head waiting for an engine credit                  low
 Estimate set requested or open (section 6.2)                             low
 No set requested, or vectors still draining (section 6.2)                              low
 QR unit busy, or the owning engine has no QR credit                                    low
+``ch_ready`` high in the previous cycle                                                low
 =======================================================================  ============  ============
+
+A column is registered at the port before it is checked, and the last row lets the port see its last mark before ``ch_ready`` can rise again. The ``ch`` port therefore takes at most one column every two cycles.
 
 ``llr_valid`` rises when the next LLR word in dispatch order is in the output stage, and the word is held until ``llr_ready`` takes it. ``llr_ready`` may stay low for any time. The engines then stop when their buffers fill, and ``rx_ready`` falls.
 

@@ -97,9 +97,11 @@ module kbd_qr
   logic        collect_busy;
 
   // The output register takes the next word over a whole frame, starting
-  // while the previous word may still wait. The stream therefore holds still
-  // until that word leaves, and qr_ready reaches the clock gate in the cycle.
-  assign stall   = meta_valid[LAST_FRAME] && phase == 4'd0 && out_valid && !qr_ready;
+  // while the previous word may still wait. Slot 0 of that word is copied
+  // as it is overwritten, and the stream holds at phase 1 until the word
+  // leaves. The hold then rests on registered state alone, and keeps qr_ready
+  // off the clock gates.
+  assign stall   = meta_valid[LAST_FRAME] && phase == 4'd1 && out_valid;
   assign running = frame_valid || (meta_valid != '0);
 
   // An idle stream stops at phase 15, so that the next matrix enters at once.
@@ -505,6 +507,7 @@ module kbd_qr
   // ==========================================================================
 
   logic [39:0]          word_slot [16];
+  logic [39:0]          out_slot [16];
   logic [79:0]          r_bits [4];
   logic [QR_W-1:0]      word;
   logic [PERM_W*4-1:0]  word_perm;
@@ -533,6 +536,44 @@ module kbd_qr
 
   assign load_done = advance && meta_valid[LAST_FRAME] && phase == 4'd15;
 
+  // copy of slot 0 for a word that still waits
+  logic        hold_load;
+  logic        hold_clk;
+  logic [39:0] held_slot;
+  logic        use_held;
+
+  assign hold_load = advance && meta_valid[LAST_FRAME] && phase == 4'd0 && out_valid;
+
+  kbd_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (hold_load),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held_slot <= word_slot[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      use_held <= 1'b0;
+    end else if (hold_load) begin
+      use_held <= 1'b1;
+    end else if (load_done) begin
+      use_held <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      out_slot[s] = word_slot[s];
+    end
+    if (use_held) begin
+      out_slot[0] = held_slot;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -557,10 +598,10 @@ module kbd_qr
   always_comb begin
     word = '0;
     for (int k = 0; k < 4; k++) begin
-      r_bits[k] = {word_slot[4*k+3][39:20], word_slot[4*k+2][39:20], word_slot[4*k+1][39:20], word_slot[4*k][39:20]};
+      r_bits[k] = {out_slot[4*k+3][39:20], out_slot[4*k+2][39:20], out_slot[4*k+1][39:20], out_slot[4*k][39:20]};
     end
     for (int s = 0; s < 16; s++) begin
-      word[QR_Q_LSB + 2*Q_W*s +: 2*Q_W] = word_slot[s][19:0];
+      word[QR_Q_LSB + 2*Q_W*s +: 2*Q_W] = out_slot[s][19:0];
     end
     for (int k = 0; k < 4; k++) begin
       word[QR_RDIAG_LSB + RDIAG_W*k +: RDIAG_W] = r_bits[k][11:0];

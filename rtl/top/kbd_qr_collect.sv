@@ -161,8 +161,12 @@ module kbd_qr_collect
   // Column norms
   // ==========================================================================
 
+  logic [22:0] square [4];
   logic [23:0] power [2];
   logic [23:0] power_low [2];
+  logic        square_valid;
+  logic        square_buffer;
+  logic [1:0]  square_column;
   logic        power_valid;
   logic        power_buffer;
   logic [1:0]  power_column;
@@ -172,9 +176,8 @@ module kbd_qr_collect
   logic        norm_valid;
   logic [47:0] half;
 
-  function automatic logic [23:0] power_of(logic [23:0] sample);
-    return 24'($signed(sample[11:0]) * $signed(sample[11:0]))
-         + 24'($signed(sample[23:12]) * $signed(sample[23:12]));
+  function automatic logic [22:0] square_of(logic [11:0] sample);
+    return 23'($signed(sample) * $signed(sample));
   endfunction
 
   // antennas 0 and 1 in the first cycle after the beat, 2 and 3 in the next
@@ -186,14 +189,22 @@ module kbd_qr_collect
     end
   end
 
+  // squares and their sums in separate cycles
   always_ff @(posedge clk) begin
-    power[0]     <= power_of(half[23:0]);
-    power[1]     <= power_of(half[47:24]);
+    for (int p = 0; p < 4; p++) begin
+      square[p] <= square_of(half[12*p +: 12]);
+    end
+    power[0]     <= 24'(square[0]) + 24'(square[1]);
+    power[1]     <= 24'(square[2]) + 24'(square[3]);
     power_low[0] <= power[0];
     power_low[1] <= power[1];
     if (beat_valid) begin
-      power_buffer <= beat_buffer;
-      power_column <= beat_column;
+      square_buffer <= beat_buffer;
+      square_column <= beat_column;
+    end
+    if (square_valid) begin
+      power_buffer <= square_buffer;
+      power_column <= square_column;
     end
     if (power_valid) begin
       norm_buffer <= power_buffer;
@@ -203,15 +214,17 @@ module kbd_qr_collect
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_valid  <= 1'b0;
-      power_valid <= 1'b0;
-      norm_write  <= 1'b0;
-      norm_valid  <= 1'b0;
+      beat_valid   <= 1'b0;
+      square_valid <= 1'b0;
+      power_valid  <= 1'b0;
+      norm_write   <= 1'b0;
+      norm_valid   <= 1'b0;
     end else begin
-      beat_valid  <= store;
-      power_valid <= beat_valid;
-      norm_write  <= power_valid;
-      norm_valid  <= norm_write && norm_column == 2'd3;
+      beat_valid   <= store;
+      square_valid <= beat_valid;
+      power_valid  <= square_valid;
+      norm_write   <= power_valid;
+      norm_valid   <= norm_write && norm_column == 2'd3;
     end
   end
 
@@ -349,6 +362,6 @@ module kbd_qr_collect
   assign frame_exponent   = exponent[next];
   assign first_norm       = smallest[stream_buffer];
 
-  assign busy = (count != 2'd0) || (full != 2'b00) || beat_valid || power_valid || norm_write || norm_valid;
+  assign busy = (count != 2'd0) || (full != 2'b00) || beat_valid || square_valid || power_valid || norm_write || norm_valid;
 
 endmodule

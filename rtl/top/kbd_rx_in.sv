@@ -139,8 +139,16 @@ module kbd_rx_in
     skid_data <= rx_data;
   end
 
-  assign port_empty   = ~main_valid & ~skid_valid;
-  assign vector_taken = take;
+  assign port_empty = ~main_valid & ~skid_valid;
+
+  // Registered here, because the status unit stands far from the port.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vector_taken <= 1'b0;
+    end else begin
+      vector_taken <= take;
+    end
+  end
 
   // ==========================================================================
   // Engine select and dispatch

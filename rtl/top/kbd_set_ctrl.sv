@@ -52,33 +52,63 @@ module kbd_set_ctrl
   logic               quiet_done;
   logic [QUIET_W-1:0] quiet_count;
 
-  logic            take;
   logic            ch_seen;
-  logic            open_idle;
-  logic            open_after_take;
-  logic            first_pending;
+  logic            port_valid;
+  logic [CH_W-1:0] port_data;
+  logic            port_clk;
   logic            main_free;
-  logic            main_load;
-  logic            skid_load;
-  logic            main_valid_next;
-  logic            skid_valid_next;
-  logic            skid_valid;
-  logic            skid_select;
-  logic [CH_W-1:0] skid_data;
+  logic            advance;
+  logic            ready_next;
+  logic            first_pending;
   logic [CH_W-1:0] marked;
   logic            main_clk;
-  logic            skid_clk;
+
+  // ==========================================================================
+  // Port register
+  // ==========================================================================
+
+  // The port register loads ch_data in every cycle where ch_ready is high,
+  // so the port drives flip-flops before any logic. ch_ready stays low while
+  // the register could still hold a column.
+  always_ff @(posedge clk) begin
+    if (!ports_live) begin
+      port_valid <= 1'b0;
+    end else if (ch_ready) begin
+      port_valid <= ch_valid;
+    end else if (advance) begin
+      port_valid <= 1'b0;
+    end
+  end
+
+  kbd_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (ch_ready | ~ports_live),
+    .scan_en   (scan_en),
+    .gclk      (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_data <= ch_data;
+  end
+
+  // ch_valid is also registered alone before it moves the state. The copy
+  // has no reset, so a request held through a core reset is seen in the
+  // first live cycle.
+  always_ff @(posedge clk) begin
+    ch_seen <= ch_valid;
+  end
 
   // ==========================================================================
   // Set state
   // ==========================================================================
 
-  assign take = ch_valid & ch_ready;
+  assign main_free = ~column_valid | column_ready;
+  assign advance   = port_valid & main_free;
 
   always_comb begin
     case (state)
       DRAIN:   quiet = rx_empty & vec_credits_full & read_idle;
-      FLUSH:   quiet = ~column_valid & ~skid_valid & ~qr_busy & qr_credits_full;
+      FLUSH:   quiet = ~port_valid & ~column_valid & ~qr_busy & qr_credits_full;
       default: quiet = 1'b0;
     endcase
   end
@@ -101,7 +131,7 @@ module kbd_set_ctrl
         end
       end
       OPEN: begin
-        if (take && ch_data[CH_LAST_BIT]) begin
+        if (advance && port_data[CH_LAST_BIT]) begin
           state_next = FLUSH;
         end
       end
@@ -111,13 +141,6 @@ module kbd_set_ctrl
         end
       end
     endcase
-  end
-
-  // ch_valid is registered before it moves the state, to keep the port off
-  // the paths to rx_ready. The copy has no reset, so a request held through
-  // a core reset is seen in the first live cycle.
-  always_ff @(posedge clk) begin
-    ch_seen <= ch_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -130,9 +153,34 @@ module kbd_set_ctrl
     end
   end
 
-  // Vectors stop two cycles after ch_valid is first seen between sets.
-  assign accept_allow = run & (state_next == BETWEEN);
-  assign set_open     = (state == OPEN) | (state == FLUSH);
+  // The vector port sees the state a cycle late, which the drain covers.
+  // Vectors stop three cycles after ch_valid is first high between sets.
+  always_ff @(posedge clk) begin
+    if (!ports_live) begin
+      accept_allow <= 1'b0;
+    end else begin
+      accept_allow <= run & (state_next == BETWEEN);
+    end
+  end
+
+  assign set_open = (state == OPEN) | (state == FLUSH);
+
+  // ==========================================================================
+  // Port ready
+  // ==========================================================================
+
+  // ch_ready is never high in two cycles in a row. A column taken with it
+  // is in the port register by the next decision, so a last mark closes
+  // the port before another column can be taken.
+  assign ready_next = run & ~ch_ready & (~port_valid | main_free) & (state_next == OPEN);
+
+  always_ff @(posedge clk) begin
+    if (!ports_live) begin
+      ch_ready <= 1'b0;
+    end else begin
+      ch_ready <= ready_next;
+    end
+  end
 
   // ==========================================================================
   // Marks
@@ -147,81 +195,39 @@ module kbd_set_ctrl
     end else begin
       if (state == DRAIN) begin
         first_pending <= 1'b1;
-      end else if (take) begin
+      end else if (advance) begin
         first_pending <= 1'b0;
       end
-      mark_error <= take & (first_pending ^ ch_data[CH_FIRST_BIT]);
+      mark_error <= advance & (first_pending ^ port_data[CH_FIRST_BIT]);
     end
   end
 
   always_comb begin
-    marked = ch_data;
+    marked = port_data;
     marked[CH_FIRST_BIT] = first_pending;
   end
 
   // ==========================================================================
-  // Port register and skid buffer
+  // Column register to the QR unit
   // ==========================================================================
-
-  assign main_free = ~column_valid | column_ready;
-
-  // ready without and with a transfer, so ch_valid and the last mark enter
-  // ch_ready through a mux alone
-  assign open_idle       = run & ~(skid_valid & ~main_free) &
-                           ((state == OPEN) | ((state == DRAIN) & quiet_done & run));
-  assign open_after_take = run & (state == OPEN) & main_free & ~ch_data[CH_LAST_BIT];
-
-  always_comb begin
-    main_valid_next = column_valid;
-    skid_valid_next = skid_valid;
-    main_load       = 1'b0;
-    skid_load       = 1'b0;
-    if (main_free) begin
-      main_valid_next = skid_valid | take;
-      main_load       = skid_valid | take;
-      skid_valid_next = 1'b0;
-    end else if (take) begin
-      skid_valid_next = 1'b1;
-      skid_load       = 1'b1;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!ports_live) begin
       column_valid <= 1'b0;
-      skid_valid   <= 1'b0;
-      skid_select  <= 1'b0;
-      ch_ready     <= 1'b0;
-    end else begin
-      column_valid <= main_valid_next;
-      skid_valid   <= skid_valid_next;
-      skid_select  <= skid_valid_next;
-      ch_ready     <= (ch_valid & ch_ready) ? open_after_take : open_idle;
+    end else if (main_free) begin
+      column_valid <= port_valid;
     end
   end
 
   kbd_clock_gate u_main_gate (
     .clk       (clk),
-    .enable    (main_load | ~ports_live),
+    .enable    (advance | ~ports_live),
     .scan_en   (scan_en),
     .gclk      (main_clk)
   );
 
-  kbd_clock_gate u_skid_gate (
-    .clk       (clk),
-    .enable    (skid_load | ~ports_live),
-    .scan_en   (scan_en),
-    .gclk      (skid_clk)
-  );
-
-  // A copy of the skid flag drives the wide select, to keep its load off
-  // the control paths.
   always_ff @(posedge main_clk) begin
-    column_data <= skid_select ? skid_data : marked;
-  end
-
-  always_ff @(posedge skid_clk) begin
-    skid_data <= marked;
+    column_data <= marked;
   end
 
 endmodule

@@ -6,7 +6,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
-out=build/slot
+out=${BUILD:-build/slot}
 threads=${THREADS:-4}
 
 # case from the model

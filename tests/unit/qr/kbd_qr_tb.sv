@@ -98,6 +98,7 @@ module kbd_qr_tb;
   expected_t    expected [$];
   int           sent_beats;
   int           words;
+  int           held_words;
   int           column_errors;
   int           partial_drops;
   longint       word_cycle [$];
@@ -164,6 +165,9 @@ module kbd_qr_tb;
       end
       words <= words + 1;
       word_cycle.push_back(cycle);
+      if (dut.use_held) begin
+        held_words <= held_words + 1;
+      end
     end
     if (rst_n && column_error) begin
       column_errors <= column_errors + 1;
@@ -251,6 +255,8 @@ module kbd_qr_tb;
     end
   endtask
 
+  // A word still waiting when the next one starts must leave with its own
+  // slot 0, which the unit has copied aside by then.
   task automatic run_random();
     gap_percent   = 40;
     stall_percent = 60;
@@ -258,6 +264,11 @@ module kbd_qr_tb;
       matrix(i, $urandom_range(4095), i == 0, i == count - 1);
     end
     drain(60000);
+    $display("%0d words left with the copied slot 0", held_words);
+    if (held_words == 0) begin
+      $display("ERROR: no word left with the copied slot 0");
+      errors++;
+    end
   endtask
 
   // order errors, subcarrier changes and partial matrices between good ones
@@ -337,6 +348,7 @@ module kbd_qr_tb;
   initial begin
     sent_beats    = 0;
     words         = 0;
+    held_words    = 0;
     column_errors = 0;
     partial_drops = 0;
     gap_percent   = 0;

@@ -7,7 +7,7 @@
 
 set -e
 
-build=build/qr_rtl/unit
+build=${BUILD:-build/qr_rtl/unit}
 mkdir -p "$build"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \

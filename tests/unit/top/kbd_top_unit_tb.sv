@@ -511,6 +511,16 @@ module kbd_top_unit_tb;
     qr_out_seen     = 1'b0;
   end
 
+  // The port sees a column's last mark before it can take another one.
+  logic ch_ready_last = 1'b0;
+
+  always @(negedge clk) begin
+    if (ch_ready === 1'b1 && ch_ready_last === 1'b1) begin
+      fail("ch_ready high in two consecutive cycles");
+    end
+    ch_ready_last = ch_ready;
+  end
+
   // ==========================================================================
   // Helpers
   // ==========================================================================
