@@ -13,14 +13,15 @@ module kbd_chan_pair
   input  logic [CHAN_ADDR_W-1:0] addr,
 
   // write chain, moving west
-  input  logic                   stage_shift,
+  input  logic                   stage_shift_next,
   input  logic [CHAN_DATA_W-1:0] stage_in,
   output logic [CHAN_DATA_W-1:0] stage_out,
 
   // read chain, moving east
-  input  logic                   read_bank,
-  input  logic                   chain_load,
-  input  logic                   chain_shift,
+  input  logic                   read_bank_load,
+  input  logic                   read_bank_next,
+  input  logic                   chain_load_next,
+  input  logic                   chain_shift_next,
   input  logic [CHAN_DATA_W-1:0] chain_in,
   output logic [CHAN_DATA_W-1:0] chain_out
 );
@@ -29,6 +30,23 @@ module kbd_chan_pair
   logic [CHAN_DATA_W-1:0] bank1_rdata;
   logic [CHAN_DATA_W-1:0] bank0_out;
   logic [CHAN_DATA_W-1:0] bank1_out;
+  logic                   stage_shift;
+  logic                   read_bank;
+  logic                   chain_load;
+  logic                   chain_shift;
+
+  // Chain controls
+  // Each pair keeps its own copy of the enables beside the 128 registers
+  // that they load, because the strips between the store and the datapath
+  // hold no cells and a shared enable could not be buffered across them.
+  always_ff @(posedge clk) begin
+    stage_shift <= stage_shift_next;
+    chain_load  <= chain_load_next;
+    chain_shift <= chain_shift_next;
+    if (read_bank_load) begin
+      read_bank <= read_bank_next;
+    end
+  end
 
   // write staging
   always_ff @(posedge clk) begin

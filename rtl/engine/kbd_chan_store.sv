@@ -36,12 +36,12 @@ module kbd_chan_store
   logic [1:0]                       bank_ce;
   logic                             write_en;
   logic [CHAN_ADDR_W-1:0]           addr;
-  logic                             read_bank;
   logic [CHAN_DATA_W-1:0]           write_bus;
   logic [1:0]                       write_slice;
-  logic                             stage_shift;
-  logic                             chain_load;
-  logic                             chain_shift;
+  logic                             stage_shift_next;
+  logic                             chain_load_next;
+  logic                             chain_shift_next;
+  logic                             read_bank_load;
   logic [PAIRS:0][CHAN_DATA_W-1:0]  stage;
   logic [PAIRS:0][CHAN_DATA_W-1:0]  chain;
 
@@ -62,22 +62,15 @@ module kbd_chan_store
       step        <= '0;
       bank_ce     <= '0;
       write_en    <= 1'b0;
-      stage_shift <= 1'b0;
-      chain_load  <= 1'b0;
-      chain_shift <= 1'b0;
       beat_valid  <= 1'b0;
     end else begin
       bank_ce     <= '0;
-      stage_shift <= 1'b0;
-      chain_load  <= 1'b0;
-      chain_shift <= 1'b0;
       beat_valid  <= 1'b0;
       case (op)
         OP_IDLE: begin
           step <= '0;
           if (write_valid) begin
-            op          <= OP_WRITE;
-            stage_shift <= 1'b1;
+            op <= OP_WRITE;
           end else if (read_req) begin
             op       <= OP_READ;
             bank_ce  <= {read_addr[8], !read_addr[8]};
@@ -86,9 +79,6 @@ module kbd_chan_store
         end
         OP_WRITE: begin
           step <= step + 1'b1;
-          if (step < 3'd3) begin
-            stage_shift <= 1'b1;
-          end
           if (step == 3'd3) begin
             bank_ce  <= {write_addr[8], !write_addr[8]};
             write_en <= 1'b1;
@@ -100,12 +90,6 @@ module kbd_chan_store
         end
         default: begin
           step <= step + 1'b1;
-          if (step == 3'd1) begin
-            chain_load <= 1'b1;
-          end
-          if (step >= 3'd2 && step <= 3'd4) begin
-            chain_shift <= 1'b1;
-          end
           if (step >= 3'd2 && step <= 3'd5) begin
             beat_valid <= 1'b1;
           end
@@ -116,6 +100,12 @@ module kbd_chan_store
       endcase
     end
   end
+
+  // Chain enables for the next cycle, registered in each pair
+  assign stage_shift_next = rst_n && ((op == OP_IDLE && write_valid) || (op == OP_WRITE && step < 3'd3));
+  assign chain_load_next  = rst_n && op != OP_IDLE && op != OP_WRITE && step == 3'd1;
+  assign chain_shift_next = rst_n && op != OP_IDLE && op != OP_WRITE && step >= 3'd2 && step <= 3'd4;
+  assign read_bank_load   = op == OP_IDLE && !write_valid;
 
   assign read_ack   = (op == OP_IDLE) && !write_valid && read_req;
   assign write_done = (op == OP_WRITE) && (step == 3'd4);
@@ -131,8 +121,7 @@ module kbd_chan_store
       if (write_valid) begin
         addr <= write_addr[CHAN_ADDR_W-1:0];
       end else begin
-        addr      <= read_addr[CHAN_ADDR_W-1:0];
-        read_bank <= read_addr[8];
+        addr <= read_addr[CHAN_ADDR_W-1:0];
       end
     end
     if (op == OP_IDLE || (op == OP_WRITE && step < 3'd3)) begin
@@ -150,18 +139,19 @@ module kbd_chan_store
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
     kbd_chan_pair u_pair (
-      .clk         (clk),
-      .bank_ce     (bank_ce),
-      .write_en    (write_en),
-      .addr        (addr),
-      .stage_shift (stage_shift),
-      .stage_in    (stage[pair]),
-      .stage_out   (stage[pair+1]),
-      .read_bank   (read_bank),
-      .chain_load  (chain_load),
-      .chain_shift (chain_shift),
-      .chain_in    (chain[pair+1]),
-      .chain_out   (chain[pair])
+      .clk              (clk),
+      .bank_ce          (bank_ce),
+      .write_en         (write_en),
+      .addr             (addr),
+      .stage_shift_next (stage_shift_next),
+      .stage_in         (stage[pair]),
+      .stage_out        (stage[pair+1]),
+      .read_bank_load   (read_bank_load),
+      .read_bank_next   (read_addr[8]),
+      .chain_load_next  (chain_load_next),
+      .chain_shift_next (chain_shift_next),
+      .chain_in         (chain[pair+1]),
+      .chain_out        (chain[pair])
     );
   end
 
