@@ -14,13 +14,13 @@ include tools/flow.mk
 # Level settings, such as the checks of the placed design
 -include $(FLOW_DIR)/$(LEVEL)/config.mk
 
-.PHONY: ci ci-bench ci-engine ci-top all synth floorplan pdn place cts route final views gds \
-        sram-views checks early signoff clean-level help
+.PHONY: ci ci-bench ci-engine ci-top all synth floorplan pdn place cts route eco final views gds \
+        sram-views checks early equiv flat signoff clean-level help
 .DEFAULT_GOAL := help
 
 help:
 	@echo "make synth|floorplan|pdn|place|cts|route|final|views|gds LEVEL=kbd_engine|kbd_top"
-	@echo "make checks|early|signoff LEVEL=kbd_engine|kbd_top"
+	@echo "make checks|early|equiv|signoff LEVEL=kbd_engine|kbd_top"
 
 # ============================================================================
 # Sources per level
@@ -42,7 +42,11 @@ RTL_FILES    ?= $(RTL_FILES_$(LEVEL))
 SDC_FILE     ?= constraints/$(LEVEL).sdc
 STAGE_INPUTS ?= $(STAGE_INPUTS_$(LEVEL))
 FLOW_COMMON  := $(addprefix $(FLOW_DIR)/common/,platform.tcl procs.tcl scan.tcl vt_budget.tcl)
-HOOK_FILES   := $(sort $(wildcard $(PNR_HOOKS)/*.tcl))
+
+# Procedures that a level's stage scripts share
+FLOW_LEVEL_kbd_engine := $(FLOW_DIR)/kbd_engine/fences.tcl
+FLOW_LEVEL   := $(FLOW_LEVEL_$(LEVEL))
+HOOK_FILES   := $(sort $(wildcard $(PNR_HOOKS)/*.tcl)) $(sort $(wildcard $(PNR_HOOKS)/$(LEVEL)/*.tcl))
 
 export LEVEL THREADS BUILD_DIR FLOW_DIR SDC_FILE
 export RTL_FILES
@@ -82,7 +86,7 @@ endef
 # $(call layout_stage,NAME,PREVIOUS)
 # Runs flow/LEVEL/NAME.tcl on the previous stage's database.
 define layout_stage
-$(call run_stage,$(1),$(FLOW_DIR)/$(LEVEL)/$(1).tcl $(FLOW_COMMON) $(HOOK_FILES) $(SDC_FILE) \
+$(call run_stage,$(1),$(FLOW_DIR)/$(LEVEL)/$(1).tcl $(FLOW_COMMON) $(FLOW_LEVEL) $(HOOK_FILES) $(SDC_FILE) \
 	$(if $(2),$(BUILD_DIR)/$(2).odb,$(BUILD_DIR)/synth/$(LEVEL).v) $(STAGE_INPUTS),\
 	$(BUILD_DIR)/$(1).odb $(BUILD_DIR)/$(1).def,\
 	STAGE=$(1) $(PNR_CMD) $(FLOW_DIR)/$(LEVEL)/$(1).tcl)
@@ -112,12 +116,20 @@ cts: place
 route: cts
 	$(call layout_stage,route,cts)
 
-final: route
-	$(call layout_stage,final,route)
+# Levels with a repair stage on the routed database run it ahead of fill
+ROUTED_kbd_engine := eco
+ROUTED_kbd_top    := route
+ROUTED            := $(ROUTED_$(LEVEL))
+
+eco: route
+	$(call layout_stage,eco,route)
+
+final: $(ROUTED)
+	$(call layout_stage,final,$(ROUTED))
 
 # One session a corner for the block's timing views
 define view_stage
-	$(call run_stage,views_$(1),$(FLOW_DIR)/$(LEVEL)/views.tcl $(FLOW_COMMON) $(SDC_FILE) $(BUILD_DIR)/final.odb,\
+	$(call run_stage,views_$(1),$(FLOW_DIR)/$(LEVEL)/views.tcl $(FLOW_COMMON) $(SDC_FILE) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef,\
 	  $(BUILD_DIR)/views/$(LEVEL)_$(1).lib,\
 	  VIEW_CORNER=$(1) $(PNR_CMD) $(FLOW_DIR)/$(LEVEL)/views.tcl)
 endef
@@ -127,11 +139,18 @@ views: final
 	$(call view_stage,typical)
 	$(call view_stage,fast)
 
+# The top takes the engine's abstract and GDS into its own
+GDS_LEFS_kbd_top := build/kbd_engine/views/kbd_engine.lef
+GDS_BLOCKS_kbd_top := build/kbd_engine/kbd_engine.gds
+GDS_LEFS   := $(GDS_LEFS_$(LEVEL))
+GDS_BLOCKS := $(GDS_BLOCKS_$(LEVEL))
+
 gds: final
-	$(call run_stage,gds,$(FLOW_DIR)/common/merge_gds.py $(BUILD_DIR)/final.def,\
+	$(call run_stage,gds,$(FLOW_DIR)/common/merge_gds.py $(BUILD_DIR)/final.def $(GDS_LEFS) $(GDS_BLOCKS),\
 	  $(BUILD_DIR)/$(LEVEL).gds,\
 	  $(LAYOUT_CMD) -rd def_file=$(BUILD_DIR)/final.def -rd out=$(BUILD_DIR)/$(LEVEL).gds \
-	  -rd level=$(LEVEL) -r $(FLOW_DIR)/common/merge_gds.py)
+	  -rd level=$(LEVEL) -rd 'block_lefs=$(GDS_LEFS)' -rd 'block_gds=$(GDS_BLOCKS)' \
+	  -r $(FLOW_DIR)/common/merge_gds.py)
 
 # ============================================================================
 # Checks and sign-off
@@ -153,6 +172,28 @@ checks: place
 
 early: place $(SRAM_VIEWS)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/so_early
+
+# The routed netlist against the RTL. The netlist is taken as it is, so a
+# missing one fails instead of starting the layout.
+EQUIV_NETLIST ?= $(BUILD_DIR)/final.v
+EQUIV_DIR     ?= build/equiv/$(LEVEL)
+
+equiv:
+	$(EQUIV_RUN)
+
+# Flat timing of the routed top with the routed engine's netlist and
+# parasitics in all eight places, one session a mode and corner
+FLAT_DIR ?= build/flat
+
+flat:
+	@for mode in func shift; do for corner in slow fast; do \
+	  mkdir -p $(FLAT_DIR); \
+	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_DIR=$(FLAT_DIR) TOP_BUILD=build/kbd_top \
+	  ENGINE_BUILD=build/kbd_engine SDC_FILE=constraints/kbd_top.sdc \
+	  $(PNR_CMD) $(FLOW_DIR)/common/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
+	  grep '^FLAT' $(FLAT_DIR)/$${mode}_$$corner/summary.txt | head -n 1; \
+	done; done
 
 signoff: gds $(SRAM_VIEWS)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out $(BUILD_DIR)/signoff

@@ -50,7 +50,11 @@ def main():
 
     # router violations once the level routes
     if args.stage in ("route", "final"):
-        drc_report = reports / "route.drc.rpt"
+        # The repair stage on the routed database, where a level has one,
+        # routes last.
+        drc_report = reports / "eco.drc.rpt"
+        if not drc_report.exists():
+            drc_report = reports / "route.drc.rpt"
         violations = drc_report.read_text().count("violation type:")
         drc_key = f"{args.level}_route_drc"
         print(f"{args.level} route: {violations} router violations")

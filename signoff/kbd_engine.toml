@@ -5,10 +5,14 @@
 include = "signoff/kbd_engine.limits.toml"
 design  = "designs/kbd_engine.json"
 
+# Build folder, which a trial run can point elsewhere with -D
+[vars]
+build = "build/kbd_engine"
+
 [files]
-synth = "build/kbd_engine/synth/kbd_engine.v"
-def   = "build/kbd_engine/final.def"
-gds   = "build/kbd_engine/kbd_engine.gds"
+synth = "$build/synth/kbd_engine.v"
+def   = "$build/final.def"
+gds   = "$build/kbd_engine.gds"
 
 # ============================================================================
 # Modes

@@ -18,6 +18,7 @@ lefdef.lef_files = (
     [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
     + [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")]
     + [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x128", "fakeram_256x64")]
+    + globals().get("block_lefs", "").split()
 )
 
 # Cells are left as placeholders, to be filled from the kit's GDS.
@@ -27,6 +28,13 @@ layout = pya.Layout()
 layout.read(def_file, options)
 for flavour in ("L", "R", "SL"):
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds"))
+
+# Hardened blocks fill their placeholders from their own GDS. The kit cells
+# inside them are read already, and a second copy would double their shapes.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
+for block_gds in globals().get("block_gds", "").split():
+    layout.read(block_gds, block_options)
 
 # Library cells that the design does not use
 for cell in layout.top_cells():

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/common/vt_budget.tcl
+source $::env(FLOW_DIR)/kbd_engine/fences.tcl
 
 open_stage_corners place
 set_dont_use $dont_use_cells
@@ -34,7 +35,7 @@ foreach inst [$block getInsts] {
 # channel, and its registers saw a 540 ps clock slew.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
-    -obstruction_aware -max_skew 25
+    -max_skew 25
 
 set index 0
 foreach pin $sram_clocks {
@@ -85,6 +86,7 @@ foreach pin $sram_clocks {
     $buffer setPlacementStatus PLACED
     incr index
 }
+pull_into_pairs
 detailed_placement
 
 set_propagated_clock [all_clocks]
@@ -106,6 +108,7 @@ repair_timing -setup -setup_margin 5 -skip_vt_swap
 repair_timing -setup -setup_margin 5
 hold_slvt_share 0.32 40
 repair_timing -hold -hold_margin 8
+pull_into_pairs
 detailed_placement
 check_placement
 

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/common/procs.tcl
 
-open_stage_corners route
+open_stage_corners eco
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
@@ -28,6 +28,10 @@ save_stage final
 # extraction goes on past them to give the timing of the rest.
 extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
 write_spef $build_dir/final.spef
+
+# Timing sees the extraction only once it is read back, at both corners.
+read_spef -corner slow $build_dir/final.spef
+read_spef -corner fast $build_dir/final.spef
 report_stage final
 report_failing_units final
 report_power -scene slow > $report_dir/final.power.rpt

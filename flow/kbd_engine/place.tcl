@@ -5,6 +5,7 @@
 source $::env(FLOW_DIR)/common/procs.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
 source $::env(FLOW_DIR)/common/vt_budget.tcl
+source $::env(FLOW_DIR)/kbd_engine/fences.tcl
 
 open_stage pdn
 set_dont_use $dont_use_cells
@@ -27,8 +28,12 @@ global_placement -incremental -timing_driven -density $density -random_seed 1
 # Electrical and timing repair
 # ============================================================================
 
+# Every port gets a buffer of its own beside its pin, so that the top sees
+# one cell's load and drive at each port.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
 repair_design
+pull_into_pairs
 detailed_placement
 
 estimate_parasitics -placement
@@ -38,6 +43,7 @@ repair_timing -setup -setup_margin 5
 # Held under the 35% limit with room for the clock tree and routing stages.
 hold_slvt_share 0.32 40
 repair_timing -setup -setup_margin 5 -skip_vt_swap
+pull_into_pairs
 detailed_placement
 check_placement
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/procs.tcl
+source $::env(FLOW_DIR)/kbd_engine/fences.tcl
 
 open_stage_corners cts
 set_dont_use $dont_use_cells
@@ -28,6 +29,7 @@ global_route -congestion_report_file $report_dir/route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 3 -skip_vt_swap
 repair_timing -hold -hold_margin 8
+pull_into_pairs
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -29,9 +29,7 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 source $layer_rc_tcl
 set_propagated_clock [all_clocks]
-# Wiring faults that the router left stand in its own report. The view of
-# such a layout serves the top's early runs only.
-extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
+read_spef $build_dir/final.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 if {$corner eq "slow"} {

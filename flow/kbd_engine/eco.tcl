@@ -1,0 +1,54 @@
+# ============================================================================
+# eco.tcl : engine timing repair on the routed database
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/procs.tcl
+
+set ::clock_tree_built 1
+open_stage_corners route
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M5 -clock M4-M5
+
+# ============================================================================
+# Timing before repair
+# ============================================================================
+
+proc time_extracted {} {
+    extract_parasitics -ext_model_file $::rcx_rules -allow_connection_faults
+    write_spef $::build_dir/eco.spef
+    read_spef -corner slow $::build_dir/eco.spef
+    read_spef -corner fast $::build_dir/eco.spef
+}
+
+time_extracted
+report_stage eco_before
+report_failing_units eco_before
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Setup and hold are repaired on extracted parasitics, and the touched nets
+# routed again. The hold margin covers the 4 to 6 ps by which hold inside the
+# engine reads worse in flat timing of the top.
+set eco_setup_margin 2
+set eco_hold_margin  6
+run_hook kbd_engine/eco_repair
+
+# ============================================================================
+# Router results
+# ============================================================================
+
+check_wiring
+detailed_route -bottom_routing_layer M2 -top_routing_layer M5 \
+    -output_drc $report_dir/eco.drc.rpt -verbose 0
+set drc_file [open $report_dir/eco.drc.rpt]
+set violations [regexp -all {violation type} [read $drc_file]]
+close $drc_file
+puts "ROUTE $violations router violations"
+
+time_extracted
+report_stage eco
+report_failing_units eco
+save_stage eco

@@ -1,0 +1,86 @@
+# ============================================================================
+# fences.tcl : buffers drawn into the pair channel they serve
+# ============================================================================
+
+# Hold and electrical repair buffers join no group, and legalization can
+# carry one far from the pair that it serves. A cell
+# whose loads all lie in one pair's fence is therefore moved to the middle of
+# its loads and joins that fence, and the walk repeats so that chains of
+# buffers follow. Legalization then places it inside the channel. Only
+# buffers and inverters move: logic that feeds a pair from the datapath
+# stays there, or its input nets crowd the channel ends. Clock buffers are
+# left to the tree builder.
+proc pair_of_inst {inst} {
+    set group [$inst getGroup]
+    if {$group ne "NULL" && [regexp {^pair_cells_(\d)$} [$group getName] -> pair]} {
+        return $pair
+    }
+    if {[[$inst getMaster] isBlock] &&
+        [regexp {^u_chan_store\.g_pair\[(\d)\]} [string map {\\ {}} [$inst getName]] -> pair]} {
+        return $pair
+    }
+    return ""
+}
+
+proc pull_into_pairs {} {
+    set block [ord::get_db_block]
+    set pulled 0
+    for {set round 0} {$round < 12} {incr round} {
+        set moved 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$inst getGroup] ne "NULL" || [$inst isFixed] ||
+                ![regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+                continue
+            }
+            set pair  ""
+            set loads 0
+            set sum_x 0.0
+            set sum_y 0.0
+            set mixed 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL"} {
+                    continue
+                }
+                if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+                    set mixed 1
+                }
+                foreach load [$net getITerms] {
+                    set other [$load getInst]
+                    if {$other eq $inst} {
+                        continue
+                    }
+                    set other_pair [pair_of_inst $other]
+                    if {$other_pair eq "" || ($pair ne "" && $other_pair ne $pair)} {
+                        set mixed 1
+                        break
+                    }
+                    set pair $other_pair
+                    set box [$load getBBox]
+                    set sum_x [expr {$sum_x + [$box xCenter]}]
+                    set sum_y [expr {$sum_y + [$box yCenter]}]
+                    incr loads
+                }
+            }
+            if {$mixed || $loads == 0} {
+                continue
+            }
+
+            set group  [$block findGroup pair_cells_$pair]
+            set region [lindex [[$group getRegion] getBoundaries] 0]
+            set x [expr {round($sum_x / $loads)}]
+            set y [expr {round($sum_y / $loads)}]
+            set x [expr {min(max($x, [$region xMin]), [$region xMax] - [$master getWidth])}]
+            set y [expr {min(max($y, [$region yMin]), [$region yMax] - [$master getHeight])}]
+            $inst setLocation $x $y
+            $group addInst $inst
+            incr moved
+        }
+        incr pulled $moved
+        if {$moved == 0} {
+            break
+        }
+    }
+    puts "FENCE $pulled buffers and gates drawn into their pair channel"
+}
