@@ -94,7 +94,9 @@
       "+test=reset_min +seed=3",
       "+test=ahb",
       "+test=malformed",
-      "+test=clip"
+      "+test=clip",
+      "+test=pressure",
+      "+test=extremes"
     ]
   },
   "spec": "doc/spec.rst",

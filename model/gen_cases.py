@@ -319,6 +319,51 @@ def run_clip(k):
     return case
 
 
+def run_pressure(k):
+    rng = random.Random(700)
+    case = RunCase("pressure", k, rng)
+
+    # every matrix of the first set belongs to engine 5
+    owned = [8 * n + 5 for n in range(32)]
+    spread = [subcarrier for subcarrier in range(64) if subcarrier % 8 != 5]
+    case.channel_set(owned, 40)
+    case.channel_set(spread, 40)
+
+    # bursts in subcarrier order, then one engine's subcarriers back to back
+    ordered = sorted(owned[:8] + spread)
+    for symbol in range(2):
+        for subcarrier in ordered:
+            case.vector(subcarrier, symbol, rng.randrange(7), 6)
+    for subcarrier in owned:
+        case.vector(subcarrier, 2, 4, 6)
+    for subcarrier in ordered:
+        case.vector(subcarrier, 3, rng.randrange(7), 6)
+    return case
+
+
+def large_columns(rng):
+    return [[(rng.choice((-1, 1)) * rng.randint(1800, 2047), rng.choice((-1, 1)) * rng.randint(1800, 2047))
+             for _ in range(4)] for _ in range(4)]
+
+
+def run_extremes(k):
+    rng = random.Random(800)
+    case = RunCase("extremes", k, rng)
+
+    # scale exponents 1, 2 and 3, and a weak channel for the clamped distances
+    case.channel_set(range(0, 8), 300)
+    case.channel_set(range(8, 16), 700)
+    case.channel_set(range(16, 24), 0, fixed=lambda subcarrier: large_columns(rng))
+    case.channel_set(range(24, 32), 3)
+
+    # 68 vectors for every engine, so that each candidate list wraps
+    for round_index in range(17):
+        for subcarrier in range(32):
+            noise = 1500 if subcarrier >= 24 else 6
+            case.vector(subcarrier, round_index % 14, rng.randrange(9), noise)
+    return case
+
+
 RUNS = (
     run_workload,
     lambda k: run_random(k, 1),
@@ -327,6 +372,8 @@ RUNS = (
     run_reset,
     run_malformed,
     run_clip,
+    run_pressure,
+    run_extremes,
 )
 
 

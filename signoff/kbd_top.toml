@@ -88,3 +88,16 @@ reason = "request and acknowledge of the configuration and status handshakes, ea
 scheme = "qualified"
 from   = ["u_cdc.u_cfg_link.held", "u_cdc.u_status_link.held"]
 reason = "held words, captured only once the synchronized request shows them stable"
+
+# ============================================================================
+# Extra bench
+# ============================================================================
+
+# The main bench with the clock-gate monitor bound into every kit clock gate.
+# It fails a run where a gated clock pulses while the core is idle, which
+# no port shows. The bench check refuses a bind into the design, so it runs
+# as a bench of its own.
+[[extra_bench]]
+top      = "kbd_tb"
+files    = ["tb/kbd_tb_pkg.sv", "tb/kbd_tb_stream_driver.sv", "tb/kbd_tb_llr_sink.sv", "tb/kbd_tb_scoreboard.sv", "tb/kbd_tb_latency.sv", "tb/kbd_tb_ahb_master.sv", "tb/kbd_tb_port_checker.sv", "tb/kbd_tb_gate_monitor.sv", "tb/kbd_tb.sv"]
+plusargs = ["+test=ahb", "+test=pressure"]

@@ -35,6 +35,11 @@ module kbd_tb;
   // a vector may still be taken in cycles n to n + 2 of a set request
   localparam int  SET_REQUEST_CYCLES = 3;
 
+  // Cycles without work after which every gated clock of the core must be
+  // stopped, with room for added pipeline stages
+  localparam int  QUIET_AFTER_CYCLES = 100;
+  localparam int  QUIET_HOLD_CYCLES  = 200;
+
   string       test_name    = "workload";
   int          seed         = 1;
   real         period_ns    = 0.709;
@@ -395,6 +400,25 @@ module kbd_tb;
   end
 
   // ==========================================================================
+  // Idle core
+  // ==========================================================================
+
+  // The core is idle when rx_ready is high, which also shows that the last
+  // set is written, and no vector, column or LLR word is offered, queued or
+  // in flight. Counted at the falling edge, so that a valid rising at one
+  // edge ends the idle time before the next.
+  always @(negedge clk) begin
+    if (!judging || rst_n !== 1'b1 || rx_ready !== 1'b1 || rx_valid || ch_valid ||
+        llr_valid !== 1'b0 || port_set_open || u_rx.pending() != 0 || u_ch.pending() != 0 ||
+        u_score.pending() != 0) begin
+      quiet_cycles = 0;
+    end else begin
+      quiet_cycles++;
+    end
+    core_quiet = (quiet_cycles >= QUIET_AFTER_CYCLES);
+  end
+
+  // ==========================================================================
   // Common steps
   // ==========================================================================
 
@@ -509,6 +533,24 @@ module kbd_tb;
           finish_run();
         end
       end
+    end
+  endtask
+
+  // Every run ends with the core idle, and its gated clocks stopped.
+  task automatic check_quiet();
+    int waited;
+    waited = 0;
+    while (!core_quiet) begin
+      @(posedge clk);
+      waited++;
+      if (waited == QUIET_AFTER_CYCLES + STALL_CYCLES) begin
+        fail("the core never became idle at the end of the run");
+        return;
+      end
+    end
+    repeat (QUIET_HOLD_CYCLES) @(posedge clk);
+    if (quiet_gate_edges != 0) begin
+      fail($sformatf("%0d gated clock edges while the core was idle", quiet_gate_edges));
     end
   endtask
 
@@ -963,6 +1005,31 @@ module kbd_tb;
     end
   endtask
 
+  // A set whose matrices all belong to one engine, sent at the column
+  // port's full rate, then vectors back to back while llr_ready walks
+  // through every short stall pattern.
+  task automatic run_pressure();
+    u_rx.set_gap(0);
+    u_ch.set_gap(0);
+    u_llr.set_patterns();
+    boundary_modes = 0;
+    start_up();
+    play_case("pressure");
+    check_case_counters();
+  endtask
+
+  // Channels at every scale exponent and a weak one whose distances clamp,
+  // with enough vectors for every candidate list to wrap.
+  task automatic run_extremes();
+    u_rx.set_gap(0);
+    u_ch.set_gap(10);
+    u_llr.set_ready(70);
+    boundary_modes = 0;
+    start_up();
+    play_case("extremes");
+    check_case_counters();
+  endtask
+
   task automatic run_core_reset();
     int last_beat;
     int waited;
@@ -1305,8 +1372,11 @@ module kbd_tb;
       "ahb":          run_ahb();
       "malformed":    run_malformed();
       "clip":         run_clip();
+      "pressure":     run_pressure();
+      "extremes":     run_extremes();
       default:        fail($sformatf("unknown run %s", test_name));
     endcase
+    check_quiet();
     finish_run();
   end
 

@@ -17,6 +17,15 @@ module kbd_tb_llr_sink (
   int          ready_percent = 100;
   logic [31:0] random_state  = 32'h1;
 
+  // fixed stall patterns: low for 1 to PATTERN_LOW cycles, then high for 1
+  // to PATTERN_HIGH cycles, every pair in turn
+  localparam int PATTERN_LOW  = 6;
+  localparam int PATTERN_HIGH = 3;
+
+  logic        patterned     = 1'b0;
+  int          pattern_index = 0;
+  int          pattern_step  = 0;
+
   logic         stalled      = 1'b0;
   logic [159:0] stalled_data = '0;
 
@@ -30,6 +39,26 @@ module kbd_tb_llr_sink (
 
   function automatic void set_ready(int percent);
     ready_percent = percent;
+    patterned     = 1'b0;
+  endfunction
+
+  function automatic void set_patterns();
+    patterned     = 1'b1;
+    pattern_index = 0;
+    pattern_step  = 0;
+  endfunction
+
+  function automatic logic pattern_ready();
+    int low;
+    int high;
+    low  = 1 + pattern_index % PATTERN_LOW;
+    high = 1 + (pattern_index / PATTERN_LOW) % PATTERN_HIGH;
+    pattern_step++;
+    if (pattern_step == low + high) begin
+      pattern_step = 0;
+      pattern_index++;
+    end
+    return pattern_step == 0 || pattern_step > low;
   endfunction
 
   // ==========================================================================
@@ -38,7 +67,11 @@ module kbd_tb_llr_sink (
 
   always @(posedge clk) begin
     random_state = random_next(random_state);
-    llr_ready <= (random_state % 100) < ready_percent;
+    if (patterned) begin
+      llr_ready <= pattern_ready();
+    end else begin
+      llr_ready <= (random_state % 100) < ready_percent;
+    end
   end
 
   // ==========================================================================

@@ -98,6 +98,27 @@ package kbd_tb_pkg;
   endfunction
 
   // ==========================================================================
+  // Idle core and its gated clocks
+  // ==========================================================================
+
+  // Set by the bench once the core has had no work for a while, and read by
+  // the monitor bound into every clock gate.
+  localparam int QUIET_REPORTS = 8;
+
+  logic core_quiet       = 1'b0;
+  int   quiet_cycles     = 0;
+  int   quiet_gate_edges = 0;
+
+  function automatic logic path_contains(string path, string part);
+    for (int n = 0; n + part.len() <= path.len(); n++) begin
+      if (path.substr(n, n + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ==========================================================================
   // Random numbers
   // ==========================================================================
 
