@@ -144,7 +144,11 @@ half-period port budgets, at the slow corner with 5% OCV derates and ideal
 clocks. Every figure rests on that engine view and is an estimate. Overflow
 is the global router's count of overflowing tracks after placement, and
 area is the cell, tap and engine-outline area that the floorplan check
-reads. Runs T3 to T13 are recorded in ``top_place_regions``.
+reads. Runs T3 to T13 are recorded in ``top_place_regions``. From T18
+on, the runs go on to routing, and their rows give the timing after
+global-route repair with the propagated tree, setup at the slow corner and
+hold at both, the router's violation count and the layout tool's
+utilization over the bounding box.
 
 .. list-table::
    :header-rows: 1
@@ -370,6 +374,36 @@ reads. Runs T3 to T13 are recorded in ``top_place_regions``.
      - n/a
      - 61.92% of the L
      - ``top_real_abstract``
+   * - T18
+     - 53,730 cells, RTL with the port and QR registers, clock tree and routing
+     - global route
+     - -156.9
+     - -16,936
+     - -55.1
+     - 0
+     - n/a
+     - n/a
+     - ``top_route``
+   * - T19
+     - 54,068 cells, T18 with the crosstalk cures of repair off
+     - detailed route
+     - -292.6
+     - -8,374
+     - +3.2
+     - 0
+     - 723
+     - 56%
+     - ``top_route``
+   * - T20
+     - T19 with port-stage regions, the re-routed engine's views and a router time limit
+     - GDS
+     - -441.9
+     - -43,139
+     - -1.2
+     - 0
+     - 280
+     - 56%
+     - ``top_route``
    * - 13
      - RTL with the read and write chains registered in each pair (34,404 cells), fence of one gate level
      - global route
@@ -410,9 +444,81 @@ reads. Runs T3 to T13 are recorded in ``top_place_regions``.
      - 0
      - 19,086
      - ``route_strip_ends``
+   * - 17
+     - as run 16, port buffers, repair buffers drawn into their channel, clock buffers too, tree kept off the macros
+     - final
+     - -313.6
+     - -65,756
+     - -79.3
+     - n/a
+     - 0
+     - n/a
+     - ``engine_signoff_closure``
+   * - 18
+     - as run 17, tree allowed over the macros, clock buffers left to the builder
+     - final
+     - -125.8
+     - -19,989
+     - -13.9
+     - 1
+     - 0
+     - n/a
+     - ``engine_signoff_closure``
+   * - 19
+     - as run 18, RTL with each pair's own chain enables
+     - final
+     - -61.7
+     - -995
+     - -3.8
+     - n/a
+     - 0
+     - n/a
+     - ``engine_signoff_closure``
+   * - 20
+     - as run 19, repair stage on the routed database
+     - final
+     - +4.9
+     - 0
+     - +6.1
+     - n/a
+     - 0
+     - n/a
+     - ``engine_signoff_closure``
+   * - 21
+     - as run 20, channel leaves drawn into their pair after the tree
+     - final
+     - +2.4
+     - 0
+     - +10.4
+     - n/a
+     - 0
+     - n/a
+     - ``engine_signoff_closure``
+   * - 22
+     - as run 21, tree aimed at 45 ps of clock-pin slew (stopped)
+     - cts
+     - -97.0
+     - -646
+     - -34.9
+     - n/a
+     - n/a
+     - n/a
+     - ``engine_signoff_closure``
+   * - 23
+     - as run 22, fences lifted while the tree is built, 15 ps hold margin in repair
+     - GDS and views
+     - +3.2
+     - 0
+     - +15.0
+     - n/a
+     - 0
+     - n/a
+     - ``engine_signoff_closure``
 
 Run 16 met setup and hold at the clock tree stage (+1.6 ps, hold +7.9 ps).
-The figures in its row are those of the extracted final database, at 62%
+The figures in its row were taken as those of the extracted final
+database, but the final stage timed on estimates until run 17 (see
+``engine_signoff_closure``), at 62%
 utilization with 44,252 cells, of which 6.9% are SLVT.
 Run 16 was started again from the same netlist after a change of comments
 in the floorplan script. Every stage from the floorplan on wrote the same

@@ -30,9 +30,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Leaf clusters are kept to 40 um across and steered round the macros. Left
-# wider, one leaf ran 163 um from the datapath into the farthest pin
-# channel, and its registers saw a 540 ps clock slew.
+# Sign-off holds register clock pins to 60 ps of slew at the typical
+# corner. The branch nets that cross the strips into the pin channels
+# reached 0.48 ns with the libraries' limit as the tree's aim.
+set_max_transition 45 -clock_path [get_clocks clk]
+
+# Leaf clusters are kept to 40 um across. Left wider, one leaf ran 163 um
+# from the datapath into the farthest pin channel, and its registers saw a
+# 540 ps clock slew.
+set fences [lift_fences]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -max_skew 25
@@ -86,7 +92,8 @@ foreach pin $sram_clocks {
     $buffer setPlacementStatus PLACED
     incr index
 }
-pull_into_pairs
+set_fences $fences
+pull_into_pairs 1
 detailed_placement
 
 set_propagated_clock [all_clocks]

@@ -30,10 +30,11 @@ report_failing_units eco_before
 # ============================================================================
 
 # Setup and hold are repaired on extracted parasitics, and the touched nets
-# routed again. The hold margin covers the 4 to 6 ps by which hold inside the
-# engine reads worse in flat timing of the top.
+# routed again. Sign-off read hold up to 13 ps worse than the flow's
+# extraction on the port paths, and flat timing of the top reads hold inside
+# the engine 4 to 6 ps worse again, so the hold margin is 15 ps.
 set eco_setup_margin 2
-set eco_hold_margin  6
+set eco_hold_margin  15
 run_hook kbd_engine/eco_repair
 
 # ============================================================================

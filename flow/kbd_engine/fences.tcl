@@ -8,8 +8,14 @@
 # its loads and joins that fence, and the walk repeats so that chains of
 # buffers follow. Legalization then places it inside the channel. Only
 # buffers and inverters move: logic that feeds a pair from the datapath
-# stays there, or its input nets crowd the channel ends. Clock buffers are
-# left to the tree builder.
+# stays there, or its input nets crowd the channel ends.
+#
+# The fences keep every other cell out of the channels in legalization, so
+# the tree's leaf buffers, which the builder stands beside their registers,
+# were carried 160 um into the datapath, and those registers saw 0.45 ns of
+# clock slew. With clock_leaves set, a clock buffer that drives registers
+# or macros of one pair alone joins that pair too. Buffers above the leaves
+# stay where the builder put them.
 proc pair_of_inst {inst} {
     set group [$inst getGroup]
     if {$group ne "NULL" && [regexp {^pair_cells_(\d)$} [$group getName] -> pair]} {
@@ -22,7 +28,7 @@ proc pair_of_inst {inst} {
     return ""
 }
 
-proc pull_into_pairs {} {
+proc pull_into_pairs {{clock_leaves 0}} {
     set block [ord::get_db_block]
     set pulled 0
     for {set round 0} {$round < 12} {incr round} {
@@ -43,13 +49,18 @@ proc pull_into_pairs {} {
                 if {![$iterm isOutputSignal] || $net eq "NULL"} {
                     continue
                 }
-                if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} {
+                set clock_net [expr {[$net getSigType] eq "CLOCK"}]
+                if {($clock_net && !$clock_leaves) || [llength [$net getBTerms]] > 0} {
                     set mixed 1
                 }
                 foreach load [$net getITerms] {
                     set other [$load getInst]
                     if {$other eq $inst} {
                         continue
+                    }
+                    if {$clock_net && [regexp {^(BUF|INV|CKINV|HB)} [[$other getMaster] getName]]} {
+                        set mixed 1
+                        break
                     }
                     set other_pair [pair_of_inst $other]
                     if {$other_pair eq "" || ($pair ne "" && $other_pair ne $pair)} {
@@ -83,4 +94,45 @@ proc pull_into_pairs {} {
         }
     }
     puts "FENCE $pulled buffers and gates drawn into their pair channel"
+}
+
+# The tree builder places its buffers only where legalization may put them,
+# which the fences rule out for every cell outside their groups. The fences
+# are therefore lifted while the tree is built, so that the leaves of the
+# channel registers stand in the channels and the branches above them are
+# sized for the wire across the strips, and set again afterwards.
+proc lift_fences {} {
+    set block [ord::get_db_block]
+    set saved {}
+    foreach group [$block getGroups] {
+        set name [$group getName]
+        if {![string match pair_cells_* $name]} {
+            continue
+        }
+        set region  [$group getRegion]
+        set box     [lindex [$region getBoundaries] 0]
+        set members [$group getInsts]
+        foreach inst $members {
+            $group removeInst $inst
+        }
+        lappend saved [list $name [$region getName] \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+    return $saved
+}
+
+proc set_fences {saved} {
+    set block [ord::get_db_block]
+    foreach entry $saved {
+        lassign $entry name region_name box members
+        set region [odb::dbRegion_create $block $region_name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region {*}$box
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $members {
+            $group addInst $inst
+        }
+    }
 }
