@@ -7,7 +7,7 @@ module kbd_llr_out
 (
   input  logic                  clk,
   input  logic                  scan_en,
-  input  logic                  ports_live,
+  input  logic                  ports_live_next,
 
   // from the gather, always accepted
   input  logic                  in_valid,
@@ -21,6 +21,7 @@ module kbd_llr_out
   output logic                  llr_sent
 );
 
+  logic                  ports_live;
   logic                  send;
   logic                  main_free;
   logic                  main_load;
@@ -35,6 +36,11 @@ module kbd_llr_out
   // Port register and skid buffer
   // ==========================================================================
 
+  // own copy of the port release
+  always_ff @(posedge clk) begin
+    ports_live <= ports_live_next;
+  end
+
   // The gather holds a credit for each entry, so an arriving word always
   // finds room.
   assign send      = llr_valid & llr_ready;
@@ -42,17 +48,21 @@ module kbd_llr_out
   assign main_load = main_free & (skid_valid | in_valid);
   assign skid_load = in_valid & (skid_valid | ~main_free);
 
+  // out_free and llr_sent are equal flops, because the gather and the status
+  // unit that read them stand far apart.
   always_ff @(posedge clk) begin
     if (!ports_live) begin
       llr_valid   <= 1'b0;
       skid_valid  <= 1'b0;
       skid_select <= 1'b0;
       out_free    <= 1'b0;
+      llr_sent    <= 1'b0;
     end else begin
       llr_valid   <= ~main_free | skid_valid | in_valid;
       skid_valid  <= skid_load | (skid_valid & ~main_free);
       skid_select <= skid_load | (skid_valid & ~main_free);
       out_free    <= send;
+      llr_sent    <= send;
     end
   end
 
@@ -79,7 +89,5 @@ module kbd_llr_out
   always_ff @(posedge skid_clk) begin
     skid_data <= in_data;
   end
-
-  assign llr_sent = send;
 
 endmodule

@@ -99,7 +99,7 @@ module kbd_qr_collect
   end
 
   always_ff @(posedge clk) begin
-    if (store && column == 2'd0) begin
+    if (accept && column == 2'd0) begin
       subcarrier <= beat_subcarrier;
     end
   end
@@ -120,10 +120,24 @@ module kbd_qr_collect
   logic        beat_valid;
   logic        beat_buffer;
   logic [1:0]  beat_column;
+  logic        beat_clk;
+
+  // The beat register takes every accepted beat, so that its load does not
+  // wait for the order check. Only the cycle after a stored beat reads it,
+  // and no beat is accepted in that cycle.
+  kbd_clock_gate u_beat_gate (
+    .clk     (clk),
+    .enable  (accept),
+    .scan_en (scan_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat <= in_data[95:0];
+  end
 
   always_ff @(posedge clk) begin
-    if (store) begin
-      beat        <= in_data[95:0];
+    if (accept) begin
       beat_buffer <= fill;
       beat_column <= column;
     end
@@ -182,7 +196,7 @@ module kbd_qr_collect
 
   // antennas 0 and 1 in the first cycle after the beat, 2 and 3 in the next
   always_ff @(posedge clk) begin
-    if (store) begin
+    if (accept) begin
       half <= in_data[47:0];
     end else begin
       half <= beat[95:48];

@@ -8,7 +8,7 @@ module kbd_rx_in
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_en,
-  input  logic                   ports_live,
+  input  logic                   ports_live_next,
   input  logic                   accept_allow,
 
   // received-vector port
@@ -34,6 +34,7 @@ module kbd_rx_in
 
   localparam int CREDIT_W = $clog2(ENG_VEC_DEPTH + 1);
 
+  logic                   ports_live;
   logic                   take;
   logic                   ready_idle;
   logic                   ready_after_take;
@@ -67,6 +68,11 @@ module kbd_rx_in
   // ==========================================================================
   // Port register and skid buffer
   // ==========================================================================
+
+  // own copy of the port release
+  always_ff @(posedge clk) begin
+    ports_live <= ports_live_next;
+  end
 
   assign take      = rx_valid & rx_ready;
   assign main_free = ~main_valid | dispatch;

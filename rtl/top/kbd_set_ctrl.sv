@@ -7,7 +7,7 @@ module kbd_set_ctrl
 (
   input  logic            clk,
   input  logic            scan_en,
-  input  logic            ports_live,
+  input  logic            ports_live_next,
   input  logic            run,
 
   // channel-estimate port
@@ -46,6 +46,13 @@ module kbd_set_ctrl
     FLUSH   = 2'd3
   } set_state_t;
 
+  logic               ports_live;
+  logic               rx_empty_seen;
+  logic               vec_credits_seen;
+  logic               read_idle_seen;
+  logic               qr_busy_seen;
+  logic               qr_credits_seen;
+
   set_state_t         state;
   set_state_t         state_next;
   logic               quiet;
@@ -66,6 +73,11 @@ module kbd_set_ctrl
   // ==========================================================================
   // Port register
   // ==========================================================================
+
+  // own copy of the port release
+  always_ff @(posedge clk) begin
+    ports_live <= ports_live_next;
+  end
 
   // The port register loads ch_data in every cycle where ch_ready is high,
   // so the port drives flip-flops before any logic. ch_ready stays low while
@@ -105,10 +117,21 @@ module kbd_set_ctrl
   assign main_free = ~column_valid | column_ready;
   assign advance   = port_valid & main_free;
 
+  // The status of the vector path and the QR unit is registered here before
+  // it meets the state, because it comes from across the die. The quiet
+  // count covers the extra cycle.
+  always_ff @(posedge clk) begin
+    rx_empty_seen    <= rx_empty;
+    vec_credits_seen <= vec_credits_full;
+    read_idle_seen   <= read_idle;
+    qr_busy_seen     <= qr_busy;
+    qr_credits_seen  <= qr_credits_full;
+  end
+
   always_comb begin
     case (state)
-      DRAIN:   quiet = rx_empty & vec_credits_full & read_idle;
-      FLUSH:   quiet = ~port_valid & ~column_valid & ~qr_busy & qr_credits_full;
+      DRAIN:   quiet = rx_empty_seen & vec_credits_seen & read_idle_seen;
+      FLUSH:   quiet = ~port_valid & ~column_valid & ~qr_busy_seen & qr_credits_seen;
       default: quiet = 1'b0;
     endcase
   end

@@ -39,7 +39,8 @@ module kbd_spine_qr
   logic [NUM_ENGINES-1:0] take_engine;
 
   logic [CREDIT_W-1:0]    credit [NUM_ENGINES];
-  logic [NUM_ENGINES-1:0] credit_nonzero;
+  logic [CREDIT_W-1:0]    credit_next [NUM_ENGINES];
+  logic                   ready_next;
   logic [NUM_ENGINES-1:0] credit_at_depth;
 
   logic                   hop_clk;
@@ -63,31 +64,46 @@ module kbd_spine_qr
   // Hop register beside the QR unit, with the credits
   // ==========================================================================
 
-  // Ready is gated by valid, so that it stays known before the QR unit's
-  // first word has set its subcarrier register.
-  assign engine     = word_subcarrier[2:0];
-  assign word_ready = rst_hop_n & word_valid & credit_nonzero[engine];
-  assign take       = word_valid & word_ready;
-  assign word_sent  = take;
+  assign engine    = word_subcarrier[2:0];
+  assign take      = word_valid & word_ready;
+  assign word_sent = take;
 
   always_comb begin
     take_engine = '0;
     take_engine[engine] = take;
   end
 
+  // Ready is registered and high while every engine holds a credit, so that
+  // the QR unit's output register and the credit counters meet only through
+  // flops. A word then also waits for a credit of another engine, which in
+  // subcarrier order comes back long before the next word.
+  always_comb begin
+    ready_next = 1'b1;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      credit_next[e] = credit[e] - CREDIT_W'(take_engine[e]) + CREDIT_W'(hop_credit[e]);
+      if (credit_next[e] == '0) begin
+        ready_next = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
+    if (!rst_hop_n) begin
+      word_ready <= 1'b0;
+    end else begin
+      word_ready <= ready_next;
+    end
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (!rst_hop_n) begin
         credit[e] <= CREDIT_W'(ENG_QR_DEPTH);
       end else begin
-        credit[e] <= credit[e] - CREDIT_W'(take_engine[e]) + CREDIT_W'(hop_credit[e]);
+        credit[e] <= credit_next[e];
       end
     end
   end
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      credit_nonzero[e]  = (credit[e] != '0);
       credit_at_depth[e] = (credit[e] == CREDIT_W'(ENG_QR_DEPTH));
     end
   end

@@ -12,6 +12,7 @@ module kbd_status
   input  logic [NUM_ENGINES-1:0] engine_ready,
   input  logic                   cfg_seen,
   output logic                   ports_live,
+  output logic                   ports_live_next,
 
   // events
   input  logic                   vector_taken,
@@ -26,6 +27,7 @@ module kbd_status
   output logic [STATUS_W-1:0]    status_word
 );
 
+  logic        start_ready;
   logic        vector_event;
   logic        llr_event;
   logic        matrix_event;
@@ -45,10 +47,18 @@ module kbd_status
   // configuration word has arrived, and stay live until the next reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ports_live <= 1'b0;
-    end else if ((&engine_ready) && cfg_seen) begin
-      ports_live <= 1'b1;
+      start_ready <= 1'b0;
+    end else begin
+      start_ready <= (&engine_ready) && cfg_seen;
     end
+  end
+
+  // Every port stage keeps its own copy of ports_live, loaded from this
+  // next value, so that the flag that clears a stage stands beside it.
+  assign ports_live_next = rst_n && (ports_live || start_ready);
+
+  always_ff @(posedge clk) begin
+    ports_live <= ports_live_next;
   end
 
   // ==========================================================================

@@ -60,6 +60,7 @@ module kbd_top
   logic [STATUS_W-1:0]                    status_word_c;
   logic [STATUS_W-1:0]                    status_word_h;
   logic                                   ports_live;
+  logic                                   ports_live_next;
 
   // vector path
   logic                                   accept_allow;
@@ -224,20 +225,21 @@ module kbd_top
   // The status unit holds the port release, so it takes the reset straight
   // from the synchronizer and the port readies fall four edges after rst_n.
   kbd_status u_status (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .engine_ready  (engine_ready),
-    .cfg_seen      (cfg_seen),
-    .ports_live    (ports_live),
-    .vector_taken  (vector_taken),
-    .llr_sent      (llr_sent),
-    .matrix_sent   (matrix_sent),
-    .mark_error    (mark_error),
-    .column_error  (column_error),
-    .partial_error (partial_error),
-    .overrun       (vec_overrun | qr_overrun),
-    .set_open      (set_open),
-    .status_word   (status_word_c)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .engine_ready    (engine_ready),
+    .cfg_seen        (cfg_seen),
+    .ports_live      (ports_live),
+    .ports_live_next (ports_live_next),
+    .vector_taken    (vector_taken),
+    .llr_sent        (llr_sent),
+    .matrix_sent     (matrix_sent),
+    .mark_error      (mark_error),
+    .column_error    (column_error),
+    .partial_error   (partial_error),
+    .overrun         (vec_overrun | qr_overrun),
+    .set_open        (set_open),
+    .status_word     (status_word_c)
   );
 
   // ==========================================================================
@@ -245,23 +247,23 @@ module kbd_top
   // ==========================================================================
 
   kbd_rx_in u_rx_in (
-    .clk            (clk),
-    .rst_n          (rst_mid_n),
-    .scan_en        (scan_en),
-    .ports_live     (ports_live),
-    .accept_allow   (accept_allow),
-    .rx_valid       (rx_valid),
-    .rx_ready       (rx_ready),
-    .rx_data        (rx_data),
-    .dispatch_valid (dispatch_valid),
-    .dispatch_data  (dispatch_data),
-    .credit_return  (vec_credit_return),
-    .order_valid    (order_valid),
-    .order_engine   (order_engine),
-    .order_pop      (order_pop),
-    .port_empty     (rx_empty),
-    .credits_full   (vec_credits_full),
-    .vector_taken   (vector_taken)
+    .clk             (clk),
+    .rst_n           (rst_mid_n),
+    .scan_en         (scan_en),
+    .ports_live_next (ports_live_next),
+    .accept_allow    (accept_allow),
+    .rx_valid        (rx_valid),
+    .rx_ready        (rx_ready),
+    .rx_data         (rx_data),
+    .dispatch_valid  (dispatch_valid),
+    .dispatch_data   (dispatch_data),
+    .credit_return   (vec_credit_return),
+    .order_valid     (order_valid),
+    .order_engine    (order_engine),
+    .order_pop       (order_pop),
+    .port_empty      (rx_empty),
+    .credits_full    (vec_credits_full),
+    .vector_taken    (vector_taken)
   );
 
   kbd_spine_vec u_spine_vec (
@@ -292,7 +294,7 @@ module kbd_top
   kbd_set_ctrl u_set_ctrl (
     .clk              (clk),
     .scan_en          (scan_en),
-    .ports_live       (ports_live),
+    .ports_live_next  (ports_live_next),
     .run              (run),
     .ch_valid         (ch_valid),
     .ch_ready         (ch_ready),
@@ -371,16 +373,16 @@ module kbd_top
   );
 
   kbd_llr_out u_llr_out (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .ports_live (ports_live),
-    .in_valid   (gather_valid),
-    .in_data    (gather_data),
-    .out_free   (out_free),
-    .llr_valid  (llr_valid),
-    .llr_ready  (llr_ready),
-    .llr_data   (llr_data),
-    .llr_sent   (llr_sent)
+    .clk             (clk),
+    .scan_en         (scan_en),
+    .ports_live_next (ports_live_next),
+    .in_valid        (gather_valid),
+    .in_data         (gather_data),
+    .out_free        (out_free),
+    .llr_valid       (llr_valid),
+    .llr_ready       (llr_ready),
+    .llr_data        (llr_data),
+    .llr_sent        (llr_sent)
   );
 
   // ==========================================================================
