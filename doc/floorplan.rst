@@ -95,17 +95,23 @@ Rows keep 2.16 um clear of an engine's east and west edges for pin access, and 0
 
 The spine carries the vector bus, the QR word and the LLR gather between the port stages and the rows. The middle channel carries the received vectors from the west edge to ``kbd_rx_in`` at the spine, on M4 and M6. The channels and the strip under the engines carry soft placement blockages, so global placement keeps logic in the spine and south of the notch, while the port buffers and repeaters that repair adds may still stand there.
 
-The QR unit and the fabric-side units have placement regions, given in the following table. Global placement keeps every other cell out of a region, so a region suits only units that talk mostly among themselves. The spine units have none and find their places by timing.
+The QR unit, the port stages and the fabric-side units have placement regions, given in the following table. Global placement keeps every other cell out of a region, so a region suits only units that talk mostly among themselves or to their own pins. The spine units have none and find their places by timing.
 
 ==============================  ================================  ==================================================
 Region                          Units                             Box
 ==============================  ================================  ==================================================
-``qr_region``                   ``u_qr``                          the notch's width, from the notch's south edge
-                                                                  down by the unit's area at a density of 0.30
+``qr_region``                   ``u_qr``, ``u_set_ctrl``          the notch's width, from the notch's south edge
+                                                                  down by the units' area at a density of 0.30
                                                                   (x 572.454 to 817.776, y 254.07 to 354.24)
+``rx_region``                   ``u_rx_in``                       the west half of the spine, centred on the middle
+                                                                  channel, high enough for a density of 0.45
+``llr_region``                  ``u_llr_out``                     the spine's width along the south edge, at a
+                                                                  density of 0.35 and at least 7.83 um high
 ``fabric_region``               ``u_regfile``, ``u_cdc``,         the notch's width along the south edge, at a
                                 ``u_fabric_rst_sync``             density of 0.55 and at least 20 um high
 ==============================  ================================  ==================================================
+
+The port stages need their regions because each holds a ready or valid register whose port has less than the period left inside the die. ``llr_ready`` arrives 390 ps into the 709 ps period and must reach ``llr_valid`` and the clock gate of the output register, so ``u_llr_out`` stands over the LLR pins. ``rx_ready`` must see ``rx_valid`` and drive its own pin with 250 ps spent outside, and it also takes ``accept_allow`` from the set control in the same cycle. ``u_rx_in`` therefore stands at the channel's mouth on the spine, about 260 um from the pins and 340 um from the set control. The set control shares the QR unit's region, beside the channel-estimate pins that its port register loads. Without the regions, each stage drifted towards the middle of its widest fan-out and took its clock gates with it.
 
 Synthesis names most gates by number, so a gate belongs to a unit by its connections. It takes the unit of the named cells on its signal nets where they all agree, spreading out from the named registers, and a gate between two units stays free. The cells that repair adds join the region of their neighbours in the same way before they are legalized, but only when they already stand within 10 um of it, so that legalization never carries a buffer away from the wire that it drives. The density of 0.30 in ``qr_region`` leaves room for them, and a tighter box split the unit along its edge and overflowed global routing there.
 

@@ -404,6 +404,36 @@ utilization over the bounding box.
      - 280
      - 56%
      - ``top_route``
+   * - T21
+     - 53,597 cells, RTL with a copy of ports_live in each port stage, the set status registered and the collector's beat loaded on every accepted beat
+     - place
+     - -155.2
+     - -712.3
+     - n/a
+     - 3
+     - n/a
+     - 61.88% of the L
+     - ``top_placement_closure``
+   * - T22
+     - T21 with regions for the vector and LLR port stages and the set control in the QR region
+     - place
+     - -105.6
+     - -540.4
+     - n/a
+     - 2
+     - n/a
+     - 61.92% of the L
+     - ``top_placement_closure``
+   * - T23
+     - 53,229 cells, T22 with the QR spine's ready registered
+     - place
+     - +11.0
+     - 0
+     - n/a
+     - 2
+     - n/a
+     - 61.88% of the L
+     - ``top_placement_closure``
    * - 13
      - RTL with the read and write chains registered in each pair (34,404 cells), fence of one gate level
      - global route

@@ -202,14 +202,31 @@ set fabric_area    [expr {[unit_area $block $label $fabric_units] / $fabric_dens
 set fabric_height  [on_grid [expr {max(20.0, $fabric_area / $south_width)}] $row_height]
 make_region $block fabric_region [list $notch_x 0.0 $die_width $fabric_height]
 
-# QR unit at the notch's inner corner, so that the estimate pins and the QR
-# word's hop west to the spine both start beside it. The region spans the
-# notch's width and is sized for a cell density of 0.30, which leaves room
-# for the cells that repair adds.
+# QR unit and the estimate port's set control at the notch's inner corner,
+# so that the estimate pins and the QR word's hop west to the spine both
+# start beside it. The region spans the notch's width and is sized for a
+# cell density of 0.30, which leaves room for the cells that repair adds.
 set qr_density 0.30
-set qr_area    [expr {[unit_area $block $label u_qr] / $qr_density}]
+set qr_area    [expr {[unit_area $block $label {u_qr u_set_ctrl}] / $qr_density}]
 set qr_height  [on_grid [expr {max(20.0, $qr_area / $south_width)}] $row_height]
 make_region $block qr_region [list $notch_x [expr {$notch_y - $qr_height}] $die_width $notch_y]
+
+# Vector port stage in the west half of the spine at the mouth of the middle
+# channel. rx_ready then reaches its pin and sees rx_valid within the cycle,
+# and the spine's middle registers and the set control are one hop away.
+set spine_width [expr {$spine_x1 - $spine_x0}]
+set rx_density  0.45
+set rx_width    [expr {$spine_width / 2}]
+set rx_height   [on_grid [expr {[unit_area $block $label u_rx_in] / $rx_density / $rx_width}] $row_height nearest]
+set rx_middle   [expr {$bottom_y + $row_pitch + ($engine_height + $row_pitch) / 2}]
+make_region $block rx_region [list $spine_x0 [expr {$rx_middle - $rx_height / 2}] \
+    [expr {$spine_x0 + $rx_width}] [expr {$rx_middle + $rx_height / 2}]]
+
+# LLR output stage across the foot of the spine, above the LLR pins, because
+# llr_ready has less than half the period left inside the die
+set llr_density 0.35
+set llr_height  [on_grid [expr {max(8.0, [unit_area $block $label u_llr_out] / $llr_density / $spine_width)}] $row_height]
+make_region $block llr_region [list $spine_x0 0.0 $spine_x1 $llr_height]
 
 join_regions $block $unit_regions
 
