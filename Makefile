@@ -15,12 +15,12 @@ include tools/flow.mk
 -include $(FLOW_DIR)/$(LEVEL)/config.mk
 
 .PHONY: ci ci-bench ci-engine ci-top all synth floorplan pdn place cts route eco final views gds \
-        sram-views checks early equiv flat signoff clean-level help
+        sram-views checks early equiv flat handoff signoff clean-level help
 .DEFAULT_GOAL := help
 
 help:
 	@echo "make synth|floorplan|pdn|place|cts|route|final|views|gds LEVEL=kbd_engine|kbd_top"
-	@echo "make checks|early|equiv|signoff LEVEL=kbd_engine|kbd_top"
+	@echo "make checks|early|equiv|flat|handoff|signoff LEVEL=kbd_engine|kbd_top"
 
 # ============================================================================
 # Sources per level
@@ -138,6 +138,18 @@ views: final
 	$(call view_stage,slow)
 	$(call view_stage,typical)
 	$(call view_stage,fast)
+
+# Hand-off set of a hardened level: abstract, timing views by corner,
+# netlist, parasitics, constraints and GDS in one folder
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+
+handoff: views gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_*.lib $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(LEVEL).v
+	cp $(BUILD_DIR)/final.spef $(HANDOFF_DIR)/$(LEVEL).spef
+	cp $(SDC_FILE) $(BUILD_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
 
 # The top takes the engine's abstract and GDS into its own
 GDS_LEFS_kbd_top := build/kbd_engine/views/kbd_engine.lef
