@@ -225,12 +225,15 @@ ci-engine:
 	python3 scripts/check_flow_results.py --level kbd_engine --build build/kbd_engine --stage final
 	python3 scripts/scan_shift.py --level kbd_engine --stage place
 	scripts/xcheck_reset.sh kbd_engine
+	$(MAKE) equiv LEVEL=kbd_engine
 
 ci-top: ci-engine
-	$(MAKE) checks early LEVEL=kbd_top
-	python3 scripts/check_flow_results.py --level kbd_top --build build/kbd_top --stage place
+	$(MAKE) gds checks early LEVEL=kbd_top
+	python3 scripts/check_flow_results.py --level kbd_top --build build/kbd_top --stage final
 	python3 scripts/scan_shift.py --level kbd_top --stage place
 	scripts/xcheck_reset.sh kbd_top
+	$(MAKE) equiv LEVEL=kbd_top
+	$(MAKE) flat
 
 ci:
 	$(MAKE) -j 2 ci-bench ci-top

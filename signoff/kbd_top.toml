@@ -7,15 +7,16 @@ design  = "designs/kbd_top.json"
 
 [vars]
 engine_views = "build/kbd_engine/views"
+build        = "build/kbd_top"
 
 # ============================================================================
 # Layout files
 # ============================================================================
 
 [files]
-synth = "build/kbd_top/synth/kbd_top.v"
-def   = "build/kbd_top/final.def"
-gds   = "build/kbd_top/kbd_top.gds"
+synth = "$build/synth/kbd_top.v"
+def   = "$build/final.def"
+gds   = "$build/kbd_top.gds"
 
 # ============================================================================
 # Modes

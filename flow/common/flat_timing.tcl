@@ -25,7 +25,7 @@ read_verilog $engine_dir/final.v
 read_verilog $top_dir/final.v
 link_design kbd_top
 
-set engines [lsort [get_full_name [get_cells -filter "ref_name == kbd_engine" *]]]
+set engines [lsort [lmap cell [get_cells -filter "ref_name == kbd_engine" *] {get_full_name $cell}]]
 if {[llength $engines] != 8} {
     error "flat timing: [llength $engines] engine instances, expected 8"
 }
@@ -37,7 +37,7 @@ foreach engine $engines {
 # Sign-off's view of the clocks, so the flow's relaxations stay off
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $layer_rc_tcl
+
 set_propagated_clock [all_clocks]
 
 # ============================================================================
@@ -45,6 +45,7 @@ set_propagated_clock [all_clocks]
 # ============================================================================
 
 set report $out_dir/timing.rpt
+report_parasitic_annotation > $out_dir/annotation.rpt
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
 report_tns -digits 1 >> $report

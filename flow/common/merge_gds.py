@@ -18,7 +18,7 @@ lefdef.lef_files = (
     [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
     + [os.path.join(platform, "lef", f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")]
     + [os.path.join(platform, "lef", name + ".lef") for name in ("fakeram_256x128", "fakeram_256x64")]
-    + globals().get("block_lefs", "").split()
+    + [os.path.abspath(name) for name in globals().get("block_lefs", "").split()]
 )
 
 # Cells are left as placeholders, to be filled from the kit's GDS.

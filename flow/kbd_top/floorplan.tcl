@@ -293,8 +293,24 @@ place_pin_line $pins(rx) {M4 M6} west 0.0 [expr {$middle_y0 + 0.3}] [expr {$midd
 # Channel estimates on the notch's west-facing edge just above the inner
 # corner, which bounds the die on its east. The edge borders an engine, so
 # only M6 serves.
-set ch_count [llength $pins(ch)]
-place_pin_line $pins(ch) {M6} east $notch_x [expr {$notch_y + 0.5}] [expr {$notch_y + 0.5 + 0.128 * ($ch_count - 1)}]
+# The M6 supply ties cross that edge every 2.16 um (VDD and VSS in turn,
+# 0.288 um wide, the first 1.08 um above the lowest engine), so the pins
+# take only the tracks between them. Pins on a tie left the router 228
+# shorts and end-of-line faults.
+set ch_tracks {}
+set track [expr {0.016 + 0.064 * ceil(($notch_y + 0.5 - 0.016) / 0.064)}]
+while {[llength $ch_tracks] < [llength $pins(ch)]} {
+    set phase [expr {fmod($track - ($bottom_y + 1.08), 2.16)}]
+    if {$phase > 0.54 && $phase < 1.91} {
+        lappend ch_tracks $track
+    }
+    set track [expr {$track + 0.128}]
+}
+foreach name $pins(ch) along $ch_tracks {
+    place_pin -pin_name $name -layer M6 -location [list [expr {$notch_x - 0.25}] $along] -pin_size {0.5 0.032}
+}
+puts [format "floorplan: %d pins on east from %.3f to %.3f on M6, between the ties" \
+    [llength $pins(ch)] [lindex $ch_tracks 0] [lindex $ch_tracks end]]
 
 # Clock, core reset and test controls at the spine's foot, LLRs either side
 set spine_mid  [expr {($spine_x0 + $spine_x1) / 2}]
