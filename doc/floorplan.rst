@@ -16,34 +16,37 @@ Floorplan
 
 The top ``kbd_top`` is an L. Its bounding box has an aspect ratio of 3:2, and the north-east corner is cut away by 30% of the width and 35% of the height for the channel-estimation block. The die itself is the L, a polygon of six vertices, and the core is the whole die. The notch is therefore not part of the layout at all. It holds no row, cell, pin, supply strap or signal wire, and no blockage is needed to keep it clear.
 
-Utilization counts standard cells, taps and the engine outlines as macros, over the core area of the true L. It is 62% at both levels and is fixed at RTL freeze. The outline is derived from it in the following table, first with the architecture's estimate and then with the first synthesis of the top (59,682 cells, 9,075 um2). The top's own logic counts 1.35 times its synthesized area, for scan, clock tree and repair.
+Utilization counts standard cells, taps and macros over the core area, where the macros are the SRAMs in the engine and the engine outlines at the top, and the top's core is the true L. It is 62% at both levels. The outlines were fixed at RTL freeze from the measured cell areas, with 1.35 times the synthesized area for scan, clock tree and repair, and the engine's hold buffers as measured on its routed database (engine run 23). The derivation is given in the following table.
 
-===============================  =============================================  ================  ================
-Quantity                         Derivation                                     First estimate    Top synthesized
-===============================  =============================================  ================  ================
-Engine outline (A_e)             from the engine's floorplan                    29,400 um2        29,392 um2
-Top logic (A_t)                  1.35 x synthesized area                        5,600 um2         12,251 um2
-L core                           (8 A_e + A_t) / 0.62                           388,400 um2       399,011 um2
-Share of the box left in the L   1 - 0.30 x 0.35                                0.895             0.895
-Bounding box                     L core / 0.895                                 434,000 um2       445,822 um2
-Width W                          (1.5 x box) :sup:`1/2`                         807 um            817.8 um
-Height H                         W / 1.5                                        538 um            545.2 um
-===============================  =============================================  ================  ================
+===============================  ===============================================  ==================
+Quantity                         Derivation                                       Value
+===============================  ===============================================  ==================
+Engine synthesized cells (A_s)   34,505 cells, synthesis area less the SRAMs      5,137 um2
+Engine SRAMs (A_m)               8 x 16.72 x 84 + 16.72 x 42 um                   11,938 um2
+Engine hold buffers (A_h)        6,991 buffers, routed database                   593 um2
+Engine taps (A_p)                routed database                                  120 um2
+Engine core                      (1.35 A_s + A_h + A_p + A_m) / 0.62              31,591 um2
+Engine outline as built          253.368 x 125.550 um, core 30,997 um2            31,810 um2
+Top synthesized cells (A_t)      53,229 cells                                     8,948 um2
+L core                           (8 x 31,810 + 1.35 A_t) / 0.62                   429,940 um2
+Share of the box left in the L   1 - 0.30 x 0.35                                  0.895
+Bounding box                     L core / 0.895                                   480,380 um2
+Width W                          (1.5 x box) :sup:`1/2`                           848.9 um
+Height H                         W / 1.5                                          565.9 um
+===============================  ===============================================  ==================
 
-The engine outline of 238.032 x 123.480 um is the architecture's estimate on the site and row grid, because the engine's abstract is not final. The outline is derived again with that abstract, and the figures below then change with it.
+The engine's core as built is 1.9% under the derived figure, and its routed database measures 61.6% (cells 7,036 um2, taps and SRAMs), so its outline stands. The top's outline follows from the derived box on the grid below.
 
-With the routed engine's abstract (253.368 x 125.550 um, 31,810 um2) and the top's synthesized cell area of 8,938 um2, the L core is (8 x 31,810 + 1.35 x 8,938) / 0.62 = 429,900 um2 and the box 480,300 um2, so the outline is 849.6 x 566.4 um. The floorplan script uses this outline, which places at 61.92% over the L (top run T17). The tables of this document still give the earlier outline.
-
-The floorplan stage keeps W on a multiple of 0.432 um, which is a whole number of sites and of M4 and M5 tracks, and H on the row pitch of 0.27 um. The notch corner is kept on the site and row grid. The outline as built is given in the following table. Coordinates are in um from the die's south-west corner.
+The floorplan stage keeps W on a multiple of 0.432 um, which is a whole number of sites and of M4 and M5 tracks, and H on the row pitch of 0.27 um. The notch corner is kept on the site and row grid. The frozen outline is given in the following table. Coordinates are in um from the die's south-west corner.
 
 ==========================  ==========================
 Item                        Value
 ==========================  ==========================
-Bounding box                817.776 x 545.130
-Notch corner (inner)        (572.454, 354.240)
-Notch                       245.322 x 190.890
-Area of the L               398,965 um2
-Area of the bounding box    445,794 um2
+Bounding box                849.744 x 566.460
+Notch corner (inner)        (594.810, 368.280)
+Notch                       254.934 x 198.180
+Area of the L               430,823 um2
+Area of the bounding box    481,346 um2
 ==========================  ==========================
 
 Sign-off's utilization figure reads the bounding box, so the project measures the L with its own check (section 8).
@@ -58,18 +61,18 @@ The left column is flush with the west edge and the right column with the notch'
 
 The row pitch is a whole number of periods of the M6 supply ties (4.32 um, section 6), so that every engine sees the ties at the same heights in its own coordinates. It is the smallest such multiple that leaves at least 7.6 um of channel, which keeps the channel between 7.6 and 11.92 um, within the 12 um allowed. Engine origins stay on a multiple of 0.048 um in y, so that the engine pins land on the top's M4 tracks in both orientations.
 
-The sizes for the estimated engine outline are given in the following table.
+The sizes for the frozen outline are given in the following table.
 
 ==========================  ==============================================
 Item                        Value
 ==========================  ==============================================
 Row pitch                   31 x 4.32 = 133.920 um
-Channel between rows        133.920 - 123.480 = 10.440 um
-South strip                 19.872 um
-Left column                 x 0 to 238.032, R0
-Spine                       x 238.032 to 334.422, 96.390 um wide
-Right column                x 334.422 to 572.454, MY
-Middle channel              y 277.272 to 287.712
+Channel between rows        133.920 - 125.550 = 8.370 um
+South strip                 39.120 um
+Left column                 x 0 to 253.368, R0
+Spine                       x 253.368 to 341.442, 88.074 um wide
+Right column                x 341.442 to 594.810, MY
+Middle channel              y 298.590 to 306.960
 ==========================  ==============================================
 
 The engine positions are listed in the following table, as the south-west corner of each outline.
@@ -77,14 +80,14 @@ The engine positions are listed in the following table, as the south-west corner
 ===========  ====================  ===========
 Instance     Origin (x, y)         Orientation
 ===========  ====================  ===========
-u_eng_0      (0.000, 19.872)       R0
-u_eng_1      (334.422, 19.872)     MY
-u_eng_2      (0.000, 153.792)      R0
-u_eng_3      (334.422, 153.792)    MY
-u_eng_4      (0.000, 287.712)      R0
-u_eng_5      (334.422, 287.712)    MY
-u_eng_6      (0.000, 421.632)      R0
-u_eng_7      (334.422, 421.632)    MY
+u_eng_0      (0.000, 39.120)       R0
+u_eng_1      (341.442, 39.120)     MY
+u_eng_2      (0.000, 173.040)      R0
+u_eng_3      (341.442, 173.040)    MY
+u_eng_4      (0.000, 306.960)      R0
+u_eng_5      (341.442, 306.960)    MY
+u_eng_6      (0.000, 440.880)      R0
+u_eng_7      (341.442, 440.880)    MY
 ===========  ====================  ===========
 
 Rows keep 2.16 um clear of an engine's east and west edges for pin access, and 0.54 um of its north and south edges. The row under the notch's south edge stops at the notch's x, because its upper rail would lie on the notch edge, where the supply straps end short of it.
@@ -102,7 +105,6 @@ Region                          Units                             Box
 ==============================  ================================  ==================================================
 ``qr_region``                   ``u_qr``, ``u_set_ctrl``          the notch's width, from the notch's south edge
                                                                   down by the units' area at a density of 0.30
-                                                                  (x 572.454 to 817.776, y 254.07 to 354.24)
 ``rx_region``                   ``u_rx_in``                       the west half of the spine, centred on the middle
                                                                   channel, high enough for a density of 0.45
 ``llr_region``                  ``u_llr_out``                     the spine's width along the south edge, at a
@@ -126,21 +128,21 @@ Every pin is placed by script, on a routing track of its layer, with the groups 
 =============================================  =========================  ======  ==================================
 Pins                                           Edge                       Layers  Span
 =============================================  =========================  ======  ==================================
-``rx_*`` (118)                                 west, middle channel       M4, M6  y 277.57 to 287.41, alternating
-``ch_*`` (114)                                 notch, west-facing         M6      y 354.74 to 369.20, x = 572.454
-``clk``, ``rst_n``, ``scan_en``,               south, foot of the spine   M7      x 283.23 to 289.23
+``rx_*`` (118)                                 west, middle channel       M4, M6  y 298.89 to 306.66, alternating
+``ch_*`` (114)                                 notch, west-facing         M6      y 369.17 to 391.70, x = 594.810
+``clk``, ``rst_n``, ``scan_en``,               south, foot of the spine   M7      x 294.41 to 300.41
 ``test_mode``
-``llr_*`` (162)                                south, under the spine     M5      x 241.03 to 281.23 and 291.23 to
-                                                                                  331.42
-``scan_in[39:0]``                              south, under the left      M5      x 10.00 to 228.03
+``llr_*`` (162)                                south, under the spine     M5      x 256.37 to 292.41 and 302.41 to
+                                                                                  338.44
+``scan_in[39:0]``                              south, under the left      M5      x 10.00 to 243.37
                                                column
-``scan_out[39:0]``                             south, under the right     M5      x 344.42 to 562.45
+``scan_out[39:0]``                             south, under the right     M5      x 351.44 to 584.81
                                                column
-AHB-Lite (86), ``hclk``, ``hresetn``           south, under the notch     M5      x 577.45 to 812.78, ``hclk`` in
+AHB-Lite (86), ``hclk``, ``hresetn``           south, under the notch     M5      x 599.81 to 844.74, ``hclk`` in
                                                                                   the middle
 =============================================  =========================  ======  ==================================
 
-The channel-estimate pins border engine 5, so they use M6 alone and their buffers stand south of the notch's corner, in ``qr_region``. The scan inputs lie under the left column and the outputs under the right, in the direction of the engine-pair chains.
+The channel-estimate pins border engine 5, so they use M6 alone and their buffers stand south of the notch's corner, in ``qr_region``. They take only the M6 tracks between the supply ties, which cross that edge every 2.16 um; pins on a tie left the router 228 faults. The scan inputs lie under the left column and the outputs under the right, in the direction of the engine-pair chains.
 
 =================
 5 Routing Layers

@@ -434,6 +434,26 @@ utilization over the bounding box.
      - n/a
      - 61.88% of the L
      - ``top_placement_closure``
+   * - T24
+     - T23 through the clock tree, routing, fill and GDS, with the views of engine run 23
+     - final
+     - -65.1
+     - -9,240
+     - -24.9
+     - 0
+     - 249
+     - n/a
+     - ``first_signoff``
+   * - T25
+     - T24 with the channel-estimate pins between the M6 ties, frozen RTL; whole sign-off
+     - final
+     - -109.7
+     - -4,975
+     - -14.8
+     - 0
+     - 249
+     - 61.94% of the L
+     - ``first_signoff``
    * - 13
      - RTL with the read and write chains registered in each pair (34,404 cells), fence of one gate level
      - global route

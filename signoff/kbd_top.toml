@@ -60,6 +60,15 @@ stage  = "layout"
 reason = "the top's flops become scan flops after the floorplan and are stitched by location after placement"
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave treats SEQ and NONSEQ alike, so only htrans[1] (a transfer or not) is read, as AHB-Lite allows for a slave without bursts of its own"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 
@@ -79,6 +88,13 @@ reason = "test_mode bypasses the core reset synchronizer and the tester holds rs
 scheme = "other"
 from   = ["hresetn"]
 reason = "AHB-Lite releases hresetn on an hclk edge, so the address phase reads it directly and u_fabric_rst_sync clears the rest of the hclk domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_eng_*.scan_in"]
+modes  = ["func"]
+reason = "scan data into the engines' chains moves only in shift; in func scan_en holds every scan mux of the engines' first flops on its functional input"
 
 [[crossing]]
 scheme = "synchroniser"

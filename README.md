@@ -2,54 +2,58 @@
 
 The subsystem detects four spatial layers of 64-QAM on every data subcarrier of one 100 MHz carrier. A sorted-QR unit at the top turns each subcarrier's 4x4 channel estimate into Q^H, R and a column order, and writes them into the one of eight detector engines that owns the subcarrier. Each engine forms Q^H·y, runs a breadth-first K-best search over eight real layers, and forms max-log LLRs from the survivors. It is built in ASAP7 at 1.41 GHz as two levels: the top `kbd_top` (an L-shaped outline) and the hardened engine `kbd_engine`, placed eight times in two mirrored columns around a spine. The survivor count is `kbd_pkg::K = 4`, the value that brought the engine nearest its cell estimate (runs/r01_k_sizing.rst).
 
-![Top level after placement (run T16): eight engines in two columns around the spine, with the QR unit and register file south of the notch](doc/images/kbd_top_place.png)
+![Top level after routing (run T25): eight engines in two columns around the spine, with the QR unit and register file south of the notch](doc/images/kbd_top_final.png)
 
-The engine after detailed routing is in `doc/images/kbd_engine_final.png`.
+The routed engine is in `doc/images/kbd_engine_final.png`: four facing SRAM pairs with their pin channels on the west, the datapath towards the spine edge.
 
-**Status: not signed off.** No whole sign-off run has been made at either level. The RTL and testbench pass, both levels have been placed and the engine has been routed once, but neither level meets its timing target yet (see the table).
+**Status: not signed off.** The RTL is frozen at commit b0272a4, and both levels reach GDS. A whole sign-off run has been made at each level and fails at both; every failing item stands in `signoff/pending` with its figure. The records are `runs/first_signoff.rst` (sign-off and flat timing), `runs/engine_signoff_closure.rst` and `runs/top_placement_closure.rst`.
 
 ## Targets and measured results
 
-Figures come from the runs named, recorded in `runs/`, on the RTL of commit 4f4907f, the last RTL change, unless the run says otherwise. The engine's SRAM views are typical-only, so every timing figure that includes an SRAM path is an estimate.
+The figures come from the runs named, on the RTL of commit b0272a4 and the flow of commit 81028ba (engine run 23, top run T25). The SRAM views are typical-only, so every timing figure that includes an SRAM path is an estimate.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, eight engines | 117.0 M vectors/s | 117.54 M vectors/s | testbench `+test=workload` | met |
-| One slot, estimates then vectors | 705,000 cycles | 603,731 cycles | whole-slot simulation (tests/slot) | met |
+| Throughput, eight engines | 117.0 M vectors/s | 117.54 M vectors/s | testbench `+test=workload`, sign-off bench | met |
+| One slot, estimates then vectors | 705,000 cycles | 603,736 cycles | whole-slot simulation (tests/slot) | met |
 | Latency rx port to engine, engine to llr port | 5 cycles | 4 cycles each | top unit testbench | met |
-| Testbench runs at both levels (lock, design, bench) | pass | pass, 10 runs | `signoff run --only lock,design,bench` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (80%); the control draw passes | `signoff run --only mutants` at the top, 1,777 s | open |
-| Engine cells (planned 34,000, limit 68,000) | 68,000 | 34,404 | synthesis, run 13 | met |
-| Top's own cells (planned 32,000, limit 64,000) | 64,000 | 53,512 | synthesis, run T17 | within limit, 67% over the estimate (the QR unit holds 38,000) |
-| Engine setup at SS, 709 ps | 0 ps (target before routing -35 ps) | -6.8 ps after the clock tree, hold -19.5 ps | engine run 14 | placement target met, routing open |
-| Engine router violations | 0 | 296 | engine run 12 | open |
-| Top setup at SS after placement | 0 ps (target -35 ps) | -165.3 ps with the routed engine's abstract (-105.1 ps on the planned abstract, run T16) | top run T17 | open |
-| Utilization over the L | 62% | 61.92% | top run T17, scripts/check_top_floorplan.py | met |
-| Early sign-off of the top (constraints, taps) | PARTIAL, nothing failing | PARTIAL, nothing failing | `make early LEVEL=kbd_top` on T16 and on T17 | met |
-| Scan shift through every chain | all chains | 8 engine chains of 1,124 to 1,125 flops and 40 top chains of 239 to 2,599 flops pass | scripts/scan_shift.py on the placed netlists | met |
+| Testbench, design and gate-level runs at both levels | pass | pass, 12 runs; gatesim 24 of 24 at each level | whole sign-off runs | met |
+| Coverage, lines and branches | 90% | top 99.74% and 99.11%, engine 100% and 99.19% | `signoff run --only coverage` | met |
+| Mutants (general draw) | 85% | top 24 of 30 (80%), engine 23 of 30 (77%); control draws pass | whole sign-off runs | open |
+| Engine cells (planned 34,000, limit 68,000) | 68,000 | 34,505 | sign-off size | met |
+| Top's own cells (planned 32,000, limit 64,000) | 64,000 | 53,229 | synthesis, run T25 | within limit, 66% over the estimate (the QR unit holds 38,000) |
+| Engine setup and hold, routed, SS and FF | 0 ps | setup +4.2 ps, hold +12.0 ps (sign-off slack passes) | engine run 23 | met |
+| Engine router violations | 0 | 0 | engine run 23 | met |
+| Engine slew and clock-pin slew | 320 ps; 60 ps at TT | 43 pins over 320 ps (up to 405 ps), 22 clock pins over 60 ps (up to 222 ps) | engine sign-off | open |
+| Static IR drop, engine | 0.5% | 2.57% VDD, 1.72% VSS | engine sign-off | open |
+| Top setup at SS after placement | -35 ps | +11.4 ps, hold +25.7 ps | top run T25 | met |
+| Top after routing, setup and hold | 0 ps | -109.7 ps setup, -14.8 ps hold (flow, extracted) | top run T25 | open |
+| Top router violations | 0 | 249 (228 at the channel-estimate pins on the notch edge, 21 supply metal past the die's north edge) | top run T25 | open |
+| Flat timing, both levels, func | 0 ps | setup -167.9 ps at SS, hold -64.1 ps at FF; engine edges -19.8 to -56.6 ps at SS | `make flat` | open |
+| Flat timing, shift | 0 ps | setup -6.4 ns at SS on the scan enable tree | `make flat` | open |
+| Utilization over the L | 62% | top 61.94% placed; engine 61.6% routed | scripts/check_top_floorplan.py, engine run 23 | met |
+| Scan shift through every chain | all chains | 8 engine chains and 40 top chains pass | scripts/scan_shift.py | met |
 | No control output unknown after reset (four-state) | none | none at either level | scripts/xcheck_reset.sh | met |
-| SLVT share | at most 35% | engine 6.3%, top 15.5% (placed netlists) | scripts/check_vt_share.py, runs 13 and T17 | met at placement |
-| Static IR drop, engine 0.5%, top 1.5% | | not run | | open |
-| Flat timing across both levels | | not run | | open |
-| Equivalence of the routed netlists | | not run | | open |
-| DRC and LVS | | not run | | open |
+| SLVT share | at most 35% | engine 4.6%, top 11.5% (routed netlists) | scripts/check_vt_share.py | met |
+| Equivalence of the routed netlists | proved | engine proved (`make equiv`); both proved by sign-off's own check | `make equiv`, sign-off equiv | met |
+| DRC and LVS, engine | pass | pass | engine sign-off | met |
 
-Open misses that the flow's own check tolerates are listed in `signoff/pending` with their figures.
+Open misses are listed in `signoff/pending`, both sign-off items and the flow's own rows (`LEVEL_setup`, `LEVEL_route_drc`).
 
 ## Surviving mutants
 
-The first mutant run at the top left six survivors in the general draw, each a place where the testbench needs a better test (no design or test was changed to remove one):
+The surviving mutants at the top, and what was found about each, are listed in the following table. No design or test was changed to remove one.
 
-| Place | Mutant |
-|---|---|
-| `rtl/top/kbd_qr_step.sv:353` | `u_qr.u_step_0.rho_first` stuck at 1 in `if (rho_first)` |
-| `rtl/top/kbd_status.sv:114` | the overrun counter's increment condition stuck at 0 (no port can provoke an overrun) |
-| `rtl/top/kbd_qr.sv:540` | the value after `out_valid <= 1'b0;` stuck at 0 in `out_valid <= 1'b1;` |
-| `rtl/top/kbd_llr_out.sv:54` | `main_free` stuck at 1 in `~main_free` (skid select) |
-| `rtl/top/kbd_spine_llr.sv:116` | row 1's gather clock-gate enable stuck at 1 |
-| `rtl/common/kbd_clock_gate.sv:12` | engine 7's LLR-former clock-gate enable stuck at 1 |
+| Place | Mutant | Finding |
+|---|---|---|
+| `rtl/top/kbd_qr_step.sv` | `rho_first` stuck at 1 | the load is always overwritten by the accumulate that follows, so no output differs; a proof is still to be run |
+| `rtl/top/kbd_status.sv` | the overrun counter's increment stuck at 0 | words are sent only on credits, so no in-spec stimulus provokes an overrun |
+| `rtl/top/kbd_qr.sv` | `out_valid <= 1'b1` stuck at 0 | two QR credits cover the round trip, so no run holds a word waiting |
+| `rtl/top/kbd_llr_out.sv` | `main_free` stuck at 1 in the skid select | the gather's output register holds the same word as the skid |
+| `rtl/engine/kbd_chan_store.sv` | a constant bit of `op != OP_WRITE` inverted in `chain_shift_next` | shifts the read chain during a write, which the next read reloads |
+| `rtl/top/kbd_spine_llr.sv`, `rtl/common/kbd_clock_gate.sv` | clock-gate enables stuck at 1 | killed by the clock-gate monitor in the extra bench, which does not count at a release |
 
-Survivor 10 needs a run that provokes an overrun and reads the count, 12 a run that holds the QR word waiting, and 18 a run that fills the skid register behind a full main register; the two clock-gate survivors change only data while valid is low or power. Two control-draw survivors (`kbd_chan_store.sv:138`, `kbd_qr_collect.sv:345`) are within that draw's bar.
+At the engine, seven survive in the general draw, among them the SRAM enable held at 1 and the clock gate's test enable; they are listed in the engine's sign-off report and wait for better tests.
 
 ## Layout of the repository
 
@@ -76,10 +80,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci THREADS=4
 
-It runs `signoff run --only lock,design,bench` at both levels and the mutants at the top, takes the engine through detailed routing to its views and the top through placement, runs the early sign-off, the floorplan checks, the scan shift simulation and the four-state reset check on each level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs changes.
+It runs `signoff run --only lock,design,bench` at both levels and the mutants at the top, takes the engine through routing and its repair stage to its views and the top through routing to GDS, proves both routed netlists against the RTL, times the assembled design flat in both modes at SS and FF, runs the early sign-off, the floorplan checks, the scan shift simulation and the four-state reset check on each level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|eco|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs changes. `make handoff LEVEL=kbd_engine` collects the engine's abstract, timing views, netlist, SPEF, SDC and GDS, `make equiv` proves a level's routed netlist, `make flat` times the top flat, and `make signoff` runs the whole sign-off of a level.
 
 ## What is closed and what is open
 
-Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, the testbench at both levels with the workload's throughput, the whole-slot budget, the review findings whose covering runs now pass (`doc/design_review.rst`), the SDC of both levels in both modes, and placement of both levels on their designed floorplans.
+Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, frozen at commit b0272a4 with the outlines derived from it (`doc/floorplan.rst`, section 1), the testbench at both levels with the workload's throughput and coverage, the whole-slot budget, placement of both levels within the timing target, the routed engine's timing and routing, GDS of both levels with the engine merged into the top, the equivalence of the routed netlists, and the review findings whose covering runs pass (`doc/design_review.rst`).
 
-Open: the engine's synthesized netlist passes the engine testbench in the four-state simulator but fails at the first LLR word when built in Verilator, cause not found; placed timing within 5% of the period at the top, setup and hold of a routed engine, the engine's router violations, the mutants verdict, the top's clock tree and routing, the engine's hand-off views from a clean route, flat timing, IR drop, equivalence, DRC and LVS, coverage and the RTL freeze.
+Open: the engine's slew at its channel clock branches and its IR drop; the top's timing after routing, its router faults at the notch-edge pins and at the north edge, its reset crossing check and its shift-mode timing of the scan enable tree; flat timing in both modes; the mutant bar at both levels; the top's IR drop against the bump array. Each stands in `signoff/pending`.
