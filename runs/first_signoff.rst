@@ -72,8 +72,11 @@ macros passed. ``htrans[0]`` is now listed under ``[[allow]]`` with its
 reason, and the scan inputs into the engines under ``[[crossing]]``; neither
 entry has been through a run yet. The reset item flags the stages of the
 reset pipeline and the port stages' own copies of the port release as first
-stages of a synchronizer; its cause is not found yet. The T25 run is recorded
-in section 5 as far as it came.
+stages of a synchronizer; its cause is not found yet. The whole run of T25 (8 cores) passed lock, size, structure, design, bench,
+equivalence and coverage, failed the same crossing items (the reset item and
+the scan inputs, whose entry was added afterwards), and was then ended by the
+machine running out of memory while a second whole engine run shared it. A
+second whole run of T25 on 6 cores was started alone.
 
 4. Flat timing
 ==============
@@ -101,6 +104,7 @@ flow false-paths the enable's setup in func.
 5. Open
 =======
 
-Every failing item stands in ``signoff/pending``. Not run: the top's IR drop
-with the bump sources and its DRC, where the T25 run had not reached them when
-this record was written, and a rebalance of the engine's port budgets.
+Every failing item stands in ``signoff/pending``. Not run to the end: a whole
+sign-off of the top, so the top's IR drop with the bump sources, its DRC and
+its clock checks have no verdict yet. The engine's port budgets have not been
+rebalanced from flat timing.

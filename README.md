@@ -6,7 +6,7 @@ The subsystem detects four spatial layers of 64-QAM on every data subcarrier of 
 
 The routed engine is in `doc/images/kbd_engine_final.png`: four facing SRAM pairs with their pin channels on the west, the datapath towards the spine edge.
 
-**Status: not signed off.** The RTL is frozen at commit b0272a4, and both levels reach GDS. A whole sign-off run has been made at each level and fails at both; every failing item stands in `signoff/pending` with its figure. The records are `runs/first_signoff.rst` (sign-off and flat timing), `runs/engine_signoff_closure.rst` and `runs/top_placement_closure.rst`.
+**Status: not signed off.** The RTL is frozen at commit b0272a4, and both levels reach GDS. A whole sign-off run of the engine has been made and fails; the top's whole runs fail on the items they reached, but none has finished (the last was ended by the machine running out of memory). Every failing item stands in `signoff/pending` with its figure. The records are `runs/first_signoff.rst` (sign-off and flat timing), `runs/engine_signoff_closure.rst` and `runs/top_placement_closure.rst`.
 
 ## Targets and measured results
 
@@ -35,7 +35,7 @@ The figures come from the runs named, on the RTL of commit b0272a4 and the flow 
 | Scan shift through every chain | all chains | 8 engine chains and 40 top chains pass | scripts/scan_shift.py | met |
 | No control output unknown after reset (four-state) | none | none at either level | scripts/xcheck_reset.sh | met |
 | SLVT share | at most 35% | engine 4.6%, top 11.5% (routed netlists) | scripts/check_vt_share.py | met |
-| Equivalence of the routed netlists | proved | engine proved (`make equiv`); both proved by sign-off's own check | `make equiv`, sign-off equiv | met |
+| Equivalence of the routed netlists | proved | engine in 15 s and top in 33 s (`make equiv`); both also by sign-off's own check | `make equiv`, sign-off equiv | met |
 | DRC and LVS, engine | pass | pass | engine sign-off | met |
 
 Open misses are listed in `signoff/pending`, both sign-off items and the flow's own rows (`LEVEL_setup`, `LEVEL_route_drc`).
@@ -86,4 +86,4 @@ It runs `signoff run --only lock,design,bench` at both levels and the mutants at
 
 Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, frozen at commit b0272a4 with the outlines derived from it (`doc/floorplan.rst`, section 1), the testbench at both levels with the workload's throughput and coverage, the whole-slot budget, placement of both levels within the timing target, the routed engine's timing and routing, GDS of both levels with the engine merged into the top, the equivalence of the routed netlists, and the review findings whose covering runs pass (`doc/design_review.rst`).
 
-Open: the engine's slew at its channel clock branches and its IR drop; the top's timing after routing, its router faults at the notch-edge pins and at the north edge, its reset crossing check and its shift-mode timing of the scan enable tree; flat timing in both modes; the mutant bar at both levels; the top's IR drop against the bump array. Each stands in `signoff/pending`.
+Open: a whole sign-off run of the top to its end, with the top's IR drop against the bump array, DRC and clock checks; the engine's slew at its channel clock branches and its IR drop; the top's timing after routing, its router faults at the notch-edge pins and at the north edge, its reset crossing check and its shift-mode timing of the scan enable tree; flat timing in both modes; the mutant bar at both levels. Each stands in `signoff/pending`.
