@@ -40,7 +40,9 @@ ir           2.567% on VDD (18 mV at ``clkbuf_7_4__f_clk``, x = 188.4 um) and 1.
              VSS, against 0.5%
 mutants      23 of 30 in the general draw (bar 85%); the control draw passes
 record       no row in ``runs/signoff.csv`` yet; a second whole run was made with
-             ``--record`` to write it
+             ``--record``, which wrote the engine's 15 figures to that file (it is
+             written by the sign-off command, not by hand) and ended with the same
+             four failing checks
 ===========  ===========================================================================
 
 Slack passed in every mode and corner, as did DRC, LVS, equivalence, the
