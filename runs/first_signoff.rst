@@ -78,7 +78,21 @@ stages of a synchronizer; its cause is not found yet. The whole run of T25 (8 co
 equivalence and coverage, failed the same crossing items (the reset item and
 the scan inputs, whose entry was added afterwards), and was then ended by the
 machine running out of memory while a second whole engine run shared it. A
-second whole run of T25 on 6 cores was started alone.
+second whole run of T25 on 6 cores was started alone. When this record was
+written it had passed lock, size, structure, design, equivalence, bench,
+placement, coverage, gate-level simulation, grid, rtl, parasitics, corners and
+macros, and had these open or failing::
+
+   OPEN  crossings    9 of 10 items passed (the reset item, listed)
+   FAIL  electrical   port_buffers: 1 ports meet logic with no buffer or pad between: llr_ready
+                      slew/func/SS: 3 pins over; worst rebuffer222215/A 0.5864 ns (at most 0.32)
+   OPEN  slack        setup/func/SS: -0.11201 ns, u_rst_hop.stage to u_qr.u_collect.half[13]; 203 of 42361 endpoints
+                      hold/func/SS: -0.014998 ns, rx_data[19] to u_rx_in.skid_data[19]; 5 endpoints
+                      setup/shift/SS: -5.5128 ns, scan_en to u_cdc.u_status_link.u_copy_gate.u_icg/SE
+
+The scan inputs' crossing entry passed in this run. Its remaining checks
+(clocks, IR drop, DRC, LVS, power, routing, mutants, levels) were still running
+at landing, and its verdict is not recorded here.
 
 4. Flat timing
 ==============
