@@ -80,8 +80,8 @@ the scan inputs, whose entry was added afterwards), and was then ended by the
 machine running out of memory while a second whole engine run shared it. A
 second whole run of T25 on 6 cores was started alone. When this record was
 written it had passed lock, size, structure, design, equivalence, bench,
-placement, coverage, gate-level simulation, grid, rtl, parasitics, corners and
-macros, and had these open or failing::
+placement, coverage, gate-level simulation, grid, rtl, parasitics, corners,
+macros and LVS (with the engine's GDS merged), and had these open or failing::
 
    OPEN  crossings    9 of 10 items passed (the reset item, listed)
    FAIL  electrical   port_buffers: 1 ports meet logic with no buffer or pad between: llr_ready
@@ -91,7 +91,7 @@ macros, and had these open or failing::
                       setup/shift/SS: -5.5128 ns, scan_en to u_cdc.u_status_link.u_copy_gate.u_icg/SE
 
 The scan inputs' crossing entry passed in this run. Its remaining checks
-(clocks, IR drop, DRC, LVS, power, routing, mutants, levels) were still running
+(clocks, IR drop, DRC, power, routing, mutants, levels) were still running
 at landing, and its verdict is not recorded here.
 
 4. Flat timing
