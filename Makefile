@@ -216,24 +216,28 @@ signoff: gds $(SRAM_VIEWS)
 
 CI_DIR := build/ci
 
+# A level's make is started without the per-level settings that this make
+# exports for its own level, so that each level derives its own.
+LEVEL_MAKE = env -u BUILD_DIR -u RTL_FILES -u SDC_FILE -u STAGE_INPUTS $(MAKE)
+
 ci-bench:
 	signoff run signoff/kbd_engine.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/bench_engine
 	signoff run signoff/kbd_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/bench_top
 
 ci-engine:
-	$(MAKE) views checks early LEVEL=kbd_engine
+	$(LEVEL_MAKE) views checks early LEVEL=kbd_engine
 	python3 scripts/check_flow_results.py --level kbd_engine --build build/kbd_engine --stage final
 	python3 scripts/scan_shift.py --level kbd_engine --stage place
 	scripts/xcheck_reset.sh kbd_engine
-	$(MAKE) equiv LEVEL=kbd_engine
+	$(LEVEL_MAKE) equiv LEVEL=kbd_engine
 
 ci-top: ci-engine
-	$(MAKE) gds checks early LEVEL=kbd_top
+	$(LEVEL_MAKE) gds checks early LEVEL=kbd_top
 	python3 scripts/check_flow_results.py --level kbd_top --build build/kbd_top --stage final
 	python3 scripts/scan_shift.py --level kbd_top --stage place
 	scripts/xcheck_reset.sh kbd_top
-	$(MAKE) equiv LEVEL=kbd_top
-	$(MAKE) flat
+	$(LEVEL_MAKE) equiv LEVEL=kbd_top
+	$(LEVEL_MAKE) flat
 
 ci:
 	$(MAKE) -j 2 ci-bench ci-top
