@@ -33,9 +33,12 @@ if {$mode eq "func" && ![info exists ::env(SCAN_EN_FREE)]} {
 
 # The layout flow sets SCAN_EN_FREE so that the shift paths between scan
 # flops get hold repair in func. The setup of scan_en itself belongs to shift
-# at 10 ns, so it is cut there.
+# at 10 ns, where the top's tree and input delay take most of the period, so
+# the layout gives the engine's own scan_en tree a bound of 1.5 ns, which
+# makes repair build it for speed and not for slew alone. Sign-off never
+# sets SCAN_EN_FREE and times scan_en in shift.
 if {$mode eq "func" && [info exists ::env(SCAN_EN_FREE)]} {
-    set_false_path -setup -from [get_ports scan_en]
+    set_max_delay 1500 -from [get_ports scan_en]
 }
 
 # ============================================================================

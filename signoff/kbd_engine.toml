@@ -2,7 +2,7 @@
 # kbd_engine.toml : detector engine sign-off configuration
 # ----------------------------------------------------------------------------
 
-include = "signoff/kbd_engine.limits.toml"
+include = ["signoff/kbd_engine.limits.toml", "signoff/kbd_engine_ties.toml"]
 design  = "designs/kbd_engine.json"
 
 # Build folder, which a trial run can point elsewhere with -D
