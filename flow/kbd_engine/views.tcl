@@ -33,5 +33,8 @@ read_spef $build_dir/final.spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
-    write_abstract_lef $views_dir/$level.lef
+    # Every layer that the engine uses is blocked over its whole area. A
+    # detailed abstract left gaps along its north edge, where the top's M5
+    # straps and wires ran inside the engine.
+    write_abstract_lef -bloat_occupied_layers $views_dir/$level.lef
 }
