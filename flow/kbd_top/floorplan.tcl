@@ -83,6 +83,17 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site $row_x $row_y $orient HORIZONTAL $count $spacing
 }
 
+# The rows along the die's south and north edges would put a rail half
+# outside the die, and with it the grid's vias onto that rail, so the
+# outermost row on each of those edges is removed.
+set die_height_dbu [expr {round($die_height * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == 0 || [$box yMax] == $die_height_dbu} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # ============================================================================
 # Engines
 # ============================================================================
@@ -306,8 +317,12 @@ while {[llength $ch_tracks] < [llength $pins(ch)]} {
     }
     set track [expr {$track + 0.128}]
 }
+# The router takes the notch for wide metal, so a pin that touches the
+# notch's edge breaks the M6 spacing to it. The pins stand 72 nm inside the
+# edge, the M6 spacing to metal wider than 32 nm.
+set notch_gap 0.072
 foreach name $pins(ch) along $ch_tracks {
-    place_pin -pin_name $name -layer M6 -location [list [expr {$notch_x - 0.25}] $along] -pin_size {0.5 0.032}
+    place_pin -pin_name $name -layer M6 -location [list [expr {$notch_x - $notch_gap - 0.25}] $along] -pin_size {0.5 0.032}
 }
 puts [format "floorplan: %d pins on east from %.3f to %.3f on M6, between the ties" \
     [llength $pins(ch)] [lindex $ch_tracks 0] [lindex $ch_tracks end]]

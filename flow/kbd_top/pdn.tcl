@@ -89,6 +89,28 @@ add_pdn_connect -grid engine_ties -layers {M5 M6}
 
 pdngen
 
+# The grid's straps reach 9 nm past the die's south and north edges, as far
+# as the rails on the edge rows would have, which the floorplan removed. Each
+# supply wire is clipped to the die's box.
+set die [$block getDieArea]
+set clipped 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia]} continue
+            set x0 [expr {max([$wire xMin], [$die xMin])}]
+            set y0 [expr {max([$wire yMin], [$die yMin])}]
+            set x1 [expr {min([$wire xMax], [$die xMax])}]
+            set y1 [expr {min([$wire yMax], [$die yMax])}]
+            if {$x0 == [$wire xMin] && $y0 == [$wire yMin] && $x1 == [$wire xMax] && $y1 == [$wire yMax]} continue
+            odb::dbSBox_create $swire [$wire getTechLayer] $x0 $y0 $x1 $y1 [$wire getWireShapeType]
+            odb::dbSBox_destroy $wire
+            incr clipped
+        }
+    }
+}
+puts "pdn: $clipped supply wires clipped to the die"
+
 # ============================================================================
 # Tie heights
 # ============================================================================
