@@ -118,7 +118,7 @@ route: cts
 
 # Levels with a repair stage on the routed database run it ahead of fill
 ROUTED_kbd_engine := eco
-ROUTED_kbd_top    := route
+ROUTED_kbd_top    := eco
 ROUTED            := $(ROUTED_$(LEVEL))
 
 eco: route
@@ -221,8 +221,8 @@ CI_DIR := build/ci
 LEVEL_MAKE = env -u BUILD_DIR -u RTL_FILES -u SDC_FILE -u STAGE_INPUTS $(MAKE)
 
 ci-bench:
-	signoff run signoff/kbd_engine.toml -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/bench_engine
-	signoff run signoff/kbd_top.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_DIR)/bench_top
+	signoff run signoff/kbd_engine.toml -j $(THREADS) --only lock,design,bench,coverage --out $(CI_DIR)/bench_engine
+	signoff run signoff/kbd_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench_top
 
 ci-engine:
 	$(LEVEL_MAKE) views checks early LEVEL=kbd_engine

@@ -5,7 +5,7 @@
 source $::env(FLOW_DIR)/kbd_top/setup.tcl
 source $::env(FLOW_DIR)/kbd_top/regions.tcl
 
-open_stage_corners route
+open_stage_corners eco
 read_engine_corners
 set ::clock_tree_built 1
 read_constraints
