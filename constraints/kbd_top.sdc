@@ -189,9 +189,14 @@ if {$mode eq "func" && !$scan_free} {
 }
 
 if {$scan_free} {
-    # Layout flow only. The scan enable tree and the scan ports meet their
-    # setup in shift, so func keeps only their hold checks for repair.
-    set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+    # Layout flow only. The scan enable meets its setup in shift at 10 ns,
+    # after 3 ns of input delay and the engines' own trees. A bound of 3 ns
+    # here has repair build the top's tree for speed, where a tree built for
+    # slew alone missed shift by 5.5 ns.
+    set_max_delay 3000 -from [get_ports scan_en]
+    # Layout flow only. The scan ports meet their setup in shift, so func
+    # keeps only their hold checks for repair.
+    set_false_path -setup -from [get_ports {scan_in[*]}]
     # Layout flow only, as above
     set_false_path -setup -to [get_ports {scan_out[*]}]
     # Layout flow only, as above

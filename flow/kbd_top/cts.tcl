@@ -20,6 +20,19 @@ set block [ord::get_db_block]
 # Clock tree
 # ============================================================================
 
+# The wrapper's ICGx1 drove its branch with up to 190 ps of slew and 115 ps
+# of delay, which left gated registers 200 ps after the registers beside
+# them, so the gates are sized up before the tree is built.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+set sized 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster $gate_master
+        incr sized
+    }
+}
+puts "cts: $sized clock gates sized to [$gate_master getName]"
+
 # The engine views carry the engine's own clock insertion as clock tree path
 # arcs, and the builder balances each engine clk pin against the top's
 # registers with that delay added.

@@ -49,6 +49,14 @@ global_placement -incremental -timing_driven -density $density -pad_left 1 -pad_
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# Repair may otherwise fold a port buffer into the logic behind it, which
+# left llr_ready driving gates straight from its pin
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
+    set_dont_touch [get_nets [$net getName]]
+}
+
 # The channel-estimate pins border engine 5, so their port buffers go into
 # the QR unit's region south of the notch's corner
 set qr_group [$block findGroup qr_region]

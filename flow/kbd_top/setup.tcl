@@ -29,6 +29,7 @@ proc read_engine_timing {corner} {
 set unit_regions {
     u_qr              qr_region
     u_set_ctrl        qr_region
+    u_rst_hop         qr_region
     u_rx_in           rx_region
     u_llr_out         llr_region
     u_regfile         fabric_region
