@@ -68,6 +68,73 @@ foreach engine $engines {
         [expr {[llength $late] ? [[lindex $late 0] slack] * 1e12 : 1e9}] \
         [expr {[llength $early] ? [[lindex $early 0] slack] * 1e12 : 1e9}]]
 }
+
+# ============================================================================
+# Clock arrival at the port registers of both levels
+# ============================================================================
+
+# Late arrival at the clock pins of the registers on each engine's port
+# paths, inside the engine and in the top, read in one timing graph. The scan
+# and clock pins are left out, because scan_en reaches every register.
+proc clock_pins_of {pins} {
+    set clock_pins {}
+    foreach pin $pins {
+        set inst [get_property $pin instance]
+        if {$inst eq ""} continue
+        foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_register_clock == 1"] {
+            dict set clock_pins [get_full_name $clock_pin] 1
+        }
+    }
+    return [dict keys $clock_pins]
+}
+
+proc arrival_figures {pin_names} {
+    set late [lmap name $pin_names {expr {[get_property [get_pins $name] arrival_max_rise]}}]
+    if {![llength $late]} {
+        error "flat timing: no port registers found"
+    }
+    return [list [llength $late] [tcl::mathfunc::min {*}$late] \
+        [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [tcl::mathfunc::max {*}$late]]
+}
+
+set clock_report [open $out_dir/port_clocks.rpt w]
+puts $clock_report [format "%-8s %-7s %6s %8s %8s %8s" engine side count min_ps mean_ps max_ps]
+set worst_offset 0.0
+foreach engine $engines {
+    set inputs  [get_pins -filter "direction == input" $engine/*]
+    set outputs [get_pins -filter "direction == output" $engine/*]
+    set inputs  [lsearch -all -inline -not -regexp [lmap pin $inputs {get_full_name $pin}] {/(clk|scan_en|scan_in\[\d+\])$}]
+    set outputs [lsearch -all -inline -not -regexp [lmap pin $outputs {get_full_name $pin}] {/scan_out\[\d+\]$}]
+    set inner {}
+    set outer {}
+    foreach pin [concat [get_fanout -from [get_pins $inputs] -endpoints_only] \
+                        [get_fanin -to [get_pins $outputs] -startpoints_only]] {
+        if {[string first "$engine/" [get_full_name $pin]] == 0} {
+            lappend inner $pin
+        } else {
+            lappend outer $pin
+        }
+    }
+    foreach pin [concat [get_fanin -to [get_pins $inputs] -startpoints_only] \
+                        [get_fanout -from [get_pins $outputs] -endpoints_only]] {
+        if {[string first "$engine/" [get_full_name $pin]] != 0} {
+            lappend outer $pin
+        }
+    }
+    set engine_side [arrival_figures [clock_pins_of $inner]]
+    set top_side    [arrival_figures [clock_pins_of $outer]]
+    puts $clock_report [format "%-8s %-7s %6d %8.1f %8.1f %8.1f" $engine engine {*}$engine_side]
+    puts $clock_report [format "%-8s %-7s %6d %8.1f %8.1f %8.1f" $engine top {*}$top_side]
+    set offset [expr {[lindex $engine_side 2] - [lindex $top_side 2]}]
+    set spread [expr {max([lindex $engine_side 3], [lindex $top_side 3]) - min([lindex $engine_side 1], [lindex $top_side 1])}]
+    if {abs($offset) > abs($worst_offset)} {
+        set worst_offset $offset
+    }
+    puts $summary [format "FLAT %s %s %s clock insertion engine %.1f top %.1f ps, offset %.1f, skew %.1f ps" \
+        $mode $corner $engine [lindex $engine_side 2] [lindex $top_side 2] $offset $spread]
+}
+close $clock_report
+puts $summary [format "FLAT %s %s clock offset engine minus top, worst %.1f ps" $mode $corner $worst_offset]
 close $summary
 puts [read [set file [open $out_dir/summary.txt]]]
 close $file
