@@ -8,10 +8,11 @@ set -u
 level=${1:-}
 mode=${2:-}
 
-# Run from the repository root. The kit's sequential models hold the clock
-# gate that kbd_clock_gate instantiates.
+# Run from the repository root. The kit's models hold the clock gate that
+# kbd_clock_gate instantiates and the reset synchronizer's bypass cells.
 root=$(pwd)
-cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+models="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
+cells="$models/asap7sc7p5t_SEQ_RVT_TT_220101.v $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v $models/asap7sc7p5t_AO_RVT_TT_201020.v"
 work=${WORK:-build/$level/xcheck}
 
 fail() {
@@ -57,7 +58,9 @@ write_list() {
   original=${2:-}
   copy=${3:-}
   : > "$list"
-  echo "$cells" >> "$list"
+  for cell in $cells; do
+    echo "$cell" >> "$list"
+  done
   for file in $sources $bench; do
     if [ "$file" = "$original" ]; then
       echo "$copy" >> "$list"

@@ -27,6 +27,21 @@ module kbd_reset_sync (
     hold_stage <= {hold_stage[0], sync_stage[1]};
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : hold_stage[1];
+  // Test-mode bypass as kit cells. Synthesis built the mux with a consensus
+  // term through which rst_n reached the core's logic with test_mode low.
+  logic test_low;
+
+  INVx1_ASAP7_75t_R u_bypass_inv (
+    .A (test_mode),
+    .Y (test_low)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_low),
+    .B2 (hold_stage[1]),
+    .Y  (rst_n_out)
+  );
 
 endmodule

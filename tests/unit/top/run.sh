@@ -10,7 +10,8 @@
 set -e
 
 benches=${*:-"cdc regfile spine"}
-cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+models="$FLOW_HOME/platforms/asap7/verilog/stdcell"
+cells="$models/asap7sc7p5t_SEQ_RVT_TT_220101.v $models/asap7sc7p5t_INVBUF_RVT_TT_201020.v $models/asap7sc7p5t_AO_RVT_TT_201020.v"
 common="rtl/kbd_pkg.sv rtl/common/kbd_sync.sv rtl/common/kbd_reset_sync.sv rtl/common/kbd_clock_gate.sv rtl/common/kbd_fifo.sv"
 top_units="rtl/top/kbd_rst_pipe.sv rtl/top/kbd_cdc_link.sv rtl/top/kbd_cdc.sv rtl/top/kbd_regfile.sv
   rtl/top/kbd_event_count.sv rtl/top/kbd_status.sv rtl/top/kbd_rx_in.sv rtl/top/kbd_set_ctrl.sv
@@ -51,21 +52,21 @@ run() {
 for bench in $benches; do
   case $bench in
     cdc)
-      build kbd_cdc_tb "$cells" rtl/common/kbd_sync.sv rtl/common/kbd_reset_sync.sv rtl/common/kbd_clock_gate.sv \
+      build kbd_cdc_tb $cells rtl/common/kbd_sync.sv rtl/common/kbd_reset_sync.sv rtl/common/kbd_clock_gate.sv \
         rtl/top/kbd_cdc_link.sv tests/unit/top/kbd_cdc_tb.sv
       for seed in 1 2 3 4; do
         run kbd_cdc_tb +seed=$seed
       done
       ;;
     regfile)
-      build kbd_regfile_tb rtl/kbd_pkg.sv rtl/common/kbd_reset_sync.sv rtl/top/kbd_regfile.sv \
+      build kbd_regfile_tb $cells rtl/kbd_pkg.sv rtl/common/kbd_reset_sync.sv rtl/top/kbd_regfile.sv \
         tests/unit/top/kbd_regfile_tb.sv
       for seed in 1 2 3; do
         run kbd_regfile_tb +seed=$seed
       done
       ;;
     spine)
-      build kbd_top_unit_tb "$cells" $common tests/unit/top/model/kbd_engine.sv tests/unit/top/model/kbd_qr.sv \
+      build kbd_top_unit_tb $cells $common tests/unit/top/model/kbd_engine.sv tests/unit/top/model/kbd_qr.sv \
         $top_units tests/unit/top/kbd_top_unit_tb.sv
       run kbd_top_unit_tb +test=latency
       run kbd_top_unit_tb +test=traffic +seed=1
@@ -78,7 +79,7 @@ for bench in $benches; do
       run kbd_top_unit_tb +test=fabric_reset +seed=1
       ;;
     smoke)
-      build kbd_top_smoke_tb "$cells" $common $memories rtl/engine/*.sv $qr_units $top_units \
+      build kbd_top_smoke_tb $cells $common $memories rtl/engine/*.sv $qr_units $top_units \
         tests/unit/top/kbd_top_smoke_tb.sv
       for name in workload random_1 random_2 sets reset malformed clip; do
         run kbd_top_smoke_tb +case=$name +llr_ready_pct=70
