@@ -30,10 +30,11 @@ report_failing_units eco_before
 # ============================================================================
 
 # Setup and hold are repaired on extracted parasitics, and the touched nets
-# routed again. Sign-off read hold up to 13 ps worse than the flow's
-# extraction on the port paths, and flat timing of the top reads hold inside
-# the engine 4 to 6 ps worse again, so the hold margin is 15 ps.
-set eco_setup_margin 2
+# routed again. Sign-off read hold up to 13 ps and setup up to 10 ps worse
+# than the flow's extraction on the port paths, and flat timing of the top
+# reads hold inside the engine 4 to 6 ps worse again, so the margins are
+# 10 ps for setup and 15 ps for hold.
+set eco_setup_margin 10
 set eco_hold_margin  15
 run_hook kbd_engine/eco_repair
 

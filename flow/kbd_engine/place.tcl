@@ -32,6 +32,15 @@ global_placement -incremental -timing_driven -density $density -random_seed 1
 # one cell's load and drive at each port.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Repair may otherwise fold a port buffer into the logic behind it, which
+# left cfg_clip[2] driving gates straight from its pin
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+    set_dont_touch [get_nets [$net getName]]
+}
 repair_design
 pull_into_pairs
 detailed_placement
