@@ -109,7 +109,23 @@ foreach net_name {VDD VSS} {
         }
     }
 }
-puts "pdn: $clipped supply wires clipped to the die"
+foreach net_name {VDD VSS} {
+    foreach bterm [[$block findNet $net_name] getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x0 [expr {max([$box xMin], [$die xMin])}]
+                set y0 [expr {max([$box yMin], [$die yMin])}]
+                set x1 [expr {min([$box xMax], [$die xMax])}]
+                set y1 [expr {min([$box yMax], [$die yMax])}]
+                if {$x0 == [$box xMin] && $y0 == [$box yMin] && $x1 == [$box xMax] && $y1 == [$box yMax]} continue
+                odb::dbBox_create $bpin [$box getTechLayer] $x0 $y0 $x1 $y1
+                odb::dbBox_destroy $box
+                incr clipped
+            }
+        }
+    }
+}
+puts "pdn: $clipped supply wires and pin shapes clipped to the die"
 
 # ============================================================================
 # Tie heights
