@@ -36,8 +36,11 @@ puts "cts: $sized clock gates sized to [$gate_master getName]"
 # The engine views carry the engine's own clock insertion as clock tree path
 # arcs, and the builder balances each engine clk pin against the top's
 # registers with that delay added.
+set saved_regions [lift_regions $block]
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
+set_regions $block $saved_regions
+join_clock_buffers $block
 detailed_placement
 
 set_propagated_clock [all_clocks]

@@ -115,3 +115,68 @@ proc unit_area {block label units} {
     }
     return $area
 }
+
+# The tree builder places its buffers only where legalization may put them,
+# which a region rules out for every cell outside its group, so a leaf of
+# the QR unit's registers stood 100 um away outside the region. The regions
+# are therefore lifted while the tree is built and set again afterwards.
+proc lift_regions {block} {
+    set saved {}
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        set box     [lindex [$region getBoundaries] 0]
+        set members [$group getInsts]
+        foreach inst $members {
+            $group removeInst $inst
+        }
+        lappend saved [list [$group getName] [$region getName] \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $members]
+        odb::dbGroup_destroy $group
+        odb::dbRegion_destroy $region
+    }
+    return $saved
+}
+
+proc set_regions {block saved} {
+    foreach entry $saved {
+        lassign $entry name region_name box members
+        set region [odb::dbRegion_create $block $region_name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region {*}$box
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $members {
+            $group addInst $inst
+        }
+    }
+}
+
+# A clock buffer whose loads all belong to one region's group joins that
+# group, from the leaves upwards, so that legalization keeps it beside them.
+proc join_clock_buffers {block} {
+    set joined 0
+    for {set round 0} {$round < 8} {incr round} {
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} continue
+            set output [$inst findITerm Y]
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+            set group ""
+            foreach load [[$output getNet] getITerms] {
+                if {[$load getInst] eq $inst} continue
+                set load_group [[$load getInst] getGroup]
+                if {$load_group eq "NULL" || ($group ne "" && [$load_group getName] ne [$group getName])} {
+                    set group ""
+                    break
+                }
+                set group $load_group
+            }
+            if {$group eq ""} continue
+            $group addInst $inst
+            incr moved
+        }
+        incr joined $moved
+        if {$moved == 0} break
+    }
+    puts "regions: $joined clock buffers joined the region of their loads"
+}
