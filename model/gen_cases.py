@@ -184,6 +184,18 @@ def run_sets(k):
         case.vector(watched, round_index, 4, 6)
         for _ in range(5):
             case.vector(rng.choice(rewritten), round_index, 4, 6)
+
+    # Subcarriers 2048 apart share an engine and an address but for its bank
+    # bit. The upper bank is written first in one set and last in the next.
+    # The first vector after each set reads the pool, because the bench may
+    # take it before the set.
+    lower = [8 * address + engine for address in (0, 37, 150) for engine in range(8)]
+    upper = [subcarrier + 2048 for subcarrier in lower]
+    for round_index, order in ((6, upper + lower), (7, lower + upper)):
+        case.channel_set(order, 40)
+        case.vector(rng.choice(pool), round_index, 4, 6)
+        for subcarrier in rng.sample(order, len(order)):
+            case.vector(subcarrier, round_index, 4, 6)
     return case
 
 
