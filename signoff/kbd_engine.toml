@@ -66,3 +66,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by placement"
+
+# ============================================================================
+# Extra bench
+# ============================================================================
+
+# The top sends words only on credits, so it never offers one to a full
+# buffer or lets a QR write meet a store read. This bench drives the engine
+# at its own ports to check both, and binds the clock-gate monitor into the
+# kit's clock gates, which the main bench may not do.
+[[extra_bench]]
+top      = "kbd_eng_tb"
+files    = ["tb/kbd_tb_pkg.sv", "tb/kbd_tb_stream_driver.sv", "tb/kbd_tb_gate_monitor.sv", "tb/kbd_eng_tb.sv"]
+plusargs = ["+test=stream", "+test=collide", "+test=banks"]
