@@ -19,7 +19,7 @@ The figures come from the runs named, on the RTL of commit b0272a4 and the flow 
 | Latency rx port to engine, engine to llr port | 5 cycles | 4 cycles each | top unit testbench | met |
 | Testbench, design and gate-level runs at both levels | pass | pass, 12 runs; gatesim 24 of 24 at each level | whole sign-off runs | met |
 | Coverage, lines and branches | 90% | top 99.74% and 99.11%, engine 100% and 99.19% | `signoff run --only coverage` | met |
-| Mutants (general draw) | 85% | top 24 of 30 (80%), engine 23 of 30 (77%); control draws pass | whole sign-off runs | open |
+| Mutants (general draw) | 85% | top 24 of 30 (80%), engine 27 of 30 (90%); control draws pass | sign-off mutants check (runs/mutant_survivors.rst) | engine met, top open |
 | Engine cells (planned 34,000, limit 68,000) | 68,000 | 34,505 | sign-off size | met |
 | Top's own cells (planned 32,000, limit 64,000) | 64,000 | 53,229 | synthesis, run T25 | within limit, 66% over the estimate (the QR unit holds 38,000) |
 | Engine setup and hold, routed, SS and FF | 0 ps | setup +4.2 ps, hold +12.0 ps (sign-off slack passes) | engine run 23 | met |
@@ -42,18 +42,21 @@ Open misses are listed in `signoff/pending`, both sign-off items and the flow's 
 
 ## Surviving mutants
 
-The surviving mutants at the top, and what was found about each, are listed in the following table. No design or test was changed to remove one.
+Sign-off draws 30 mutants over all modules at each level. The engine's benches catch 27 (90%), which passes, and the top's 24 (80%), which stays open. The survivors are listed in the following table with what was found about each. Apart from the engine's group-list bit, which a case could reach but none is built to, none of them changes what the ports show under the specification's rules. Each finding is an argument from the RTL and from sign-off's mutated netlist, not a proof, because sign-off's own proof decided none of them. No design was changed to remove one, and `runs/mutant_survivors.rst` gives the runs.
 
-| Place | Mutant | Finding |
-|---|---|---|
-| `rtl/top/kbd_qr_step.sv` | `rho_first` stuck at 1 | the load is always overwritten by the accumulate that follows, so no output differs; a proof is still to be run |
-| `rtl/top/kbd_status.sv` | the overrun counter's increment stuck at 0 | words are sent only on credits, so no in-spec stimulus provokes an overrun |
-| `rtl/top/kbd_qr.sv` | `out_valid <= 1'b1` stuck at 0 | two QR credits cover the round trip, so no run holds a word waiting |
-| `rtl/top/kbd_llr_out.sv` | `main_free` stuck at 1 in the skid select | the gather's output register holds the same word as the skid |
-| `rtl/engine/kbd_chan_store.sv` | a constant bit of `op != OP_WRITE` inverted in `chain_shift_next` | shifts the read chain during a write, which the next read reloads |
-| `rtl/top/kbd_spine_llr.sv`, `rtl/common/kbd_clock_gate.sv` | clock-gate enables stuck at 1 | killed by the clock-gate monitor in the extra bench, which does not count at a release |
+| Level | Place | Mutant | Finding |
+|---|---|---|---|
+| top | `rtl/top/kbd_qr_step.sv:353` | `rho_first` stuck at 1 on the load of `rho_i[1]` in `u_step_0` | the load and the accumulate are two writes to one entry, the accumulate last, so the mutated load enable acts only in cycles where the accumulate overwrites it |
+| top | `rtl/top/kbd_status.sv:124` | overrun increment stuck at 0 | words go to an engine only on a credit, and the credits and the engine buffers are cleared by the same reset pipeline, so no reset of the specified length lets them disagree |
+| top | `rtl/top/kbd_qr.sv:581` | hold term of `out_valid` stuck at 0 | differs only while a QR word waits, but an engine's QR credit is back 14 cycles after a word leaves and words leave 16 cycles apart, so `word_ready` never falls |
+| top | `rtl/top/kbd_spine_qr.sv:84` | bit 0 of one engine's `credit_next` stuck at 0 in the empty test | `word_ready` also falls while that engine holds one credit, which lasts 14 cycles, and the next word comes 16 cycles after the last |
+| top | `rtl/top/kbd_llr_out.sv:63` | `main_free` stuck at 1 in the skid select | differs only when the skid has held a word for two cycles, and the gather then has no credit, so its output register still holds that word and the main register loads the same data |
+| top | `rtl/engine/kbd_chan_store.sv:107` (`u_eng_4`) | `op != OP_WRITE` read as `op != OP_IDLE` | the read chain also shifts during writes, and every read loads the whole chain before its first beat |
+| engine | `rtl/engine/kbd_merge_sort.sv:149` | bit 5 of one slot and child term of the group list stuck at 0 | shows only when that child takes that slot with bit 5 of its bracket set, which no case is built to reach |
+| engine | `rtl/engine/kbd_cand_list.sv:163` | `ram_ce` stuck at 1 | the macro also reads between accesses, and only reads that the read pipeline marks valid are used |
+| engine | `rtl/engine/kbd_merge_sort.sv:248` | invalid entries sorted as valid | at K = 4 every parent has eight children, so every entry is valid |
 
-At the engine, seven survive in the general draw, among them the SRAM enable held at 1 and the clock gate's test enable; they are listed in the engine's sign-off report and wait for better tests.
+In the general draw, three of the engine's catches come from its port bench (`tb/kbd_eng_tb.sv`) and two of the top's from the clock-gate monitor, both extra benches. Sign-off counts an extra bench for the check but not at a release, where the design's own bench binds: 24 of 30 (80%) at the engine and 22 of 30 (73%) at the top.
 
 ## Layout of the repository
 
