@@ -221,7 +221,7 @@ CI_DIR := build/ci
 LEVEL_MAKE = env -u BUILD_DIR -u RTL_FILES -u SDC_FILE -u STAGE_INPUTS $(MAKE)
 
 ci-bench:
-	signoff run signoff/kbd_engine.toml -j $(THREADS) --only lock,design,bench,coverage --out $(CI_DIR)/bench_engine
+	signoff run signoff/kbd_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench_engine
 	signoff run signoff/kbd_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench_top
 
 ci-engine:

@@ -95,6 +95,12 @@ foreach pin $sram_clocks {
 set_fences $fences
 pull_into_pairs 1
 detailed_placement
+# Channel repeaters
+set repeaters [repeat_channel_branches $fences BUFx12f_ASAP7_75t_L 40]
+foreach {buffer pair} $repeaters {
+    [$block findGroup pair_cells_$pair] addInst $buffer
+}
+detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

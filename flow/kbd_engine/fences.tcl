@@ -136,3 +136,107 @@ proc set_fences {saved} {
         }
     }
 }
+
+# A clock net from the datapath into the pin channels runs through the
+# strips under or over the store, up to 240 um, because the macros block
+# every layer below M5. The leaf buffers at its end saw up to 0.53 ns of
+# slew. Such a net is therefore repeated in each channel on its way: the
+# first repeater stands in the channel nearest its driver and drives that
+# channel's loads and the next repeater, and so on to the farthest channel
+# with loads. Repeaters stand at the channel's end that faces the driver.
+proc repeat_channel_branches {saved master_name reach} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set reach  [ord::microns_to_dbu $reach]
+    set channels {}
+    foreach entry $saved {
+        lassign $entry name region_name box members
+        if {[regexp {^pair_cells_(\d)$} $name -> pair]} {
+            dict set channels $pair $box
+        }
+    }
+    set nets 0
+    set added 0
+    set repeaters {}
+    foreach net [$block getNets] {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        set inside 0
+        set loads {}
+        dict for {pair box} $channels {
+            lassign $box x0 y0 x1 y1
+            if {$driver_x >= $x0 && $driver_x <= $x1} {
+                set inside 1
+            }
+        }
+        if {$inside} continue
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
+            set x [[$iterm getBBox] xCenter]
+            dict for {pair box} $channels {
+                lassign $box x0 y0 x1 y1
+                if {$x >= $x0 && $x <= $x1} {
+                    dict lappend loads $pair $iterm
+                }
+            }
+        }
+        if {![dict size $loads]} continue
+
+        # Channels from the driver out to the farthest one with loads
+        set order {}
+        dict for {pair box} $channels {
+            lassign $box x0 y0 x1 y1
+            lappend order [list $pair [expr {abs(($x0 + $x1) / 2 - $driver_x)}]]
+        }
+        set order [lsort -real -index 1 $order]
+        set farthest 0
+        foreach entry $order {
+            if {[dict exists $loads [lindex $entry 0]]} {
+                set farthest [lindex $entry 1]
+            }
+        }
+        if {$farthest < $reach} continue
+
+        set feed $net
+        foreach entry $order {
+            lassign $entry pair distance
+            if {$distance > $farthest} break
+            lassign [dict get $channels $pair] x0 y0 x1 y1
+            set name   "clkrep_[incr added]"
+            set buffer [odb::dbInst_create $block $master $name]
+            set output [odb::dbNet_create $block "${name}_net"]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $feed
+            [$buffer findITerm Y] connect $output
+            if {[dict exists $loads $pair]} {
+                foreach iterm [dict get $loads $pair] {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+            }
+            if {$driver_x > $x1} {
+                set x [expr {$x1 - [$master getWidth] - [ord::microns_to_dbu 0.5]}]
+            } else {
+                set x [expr {$x0 + [ord::microns_to_dbu 0.5]}]
+            }
+            if {$driver_y < ($y0 + $y1) / 2} {
+                set y [expr {$y0 + [ord::microns_to_dbu 0.54]}]
+            } else {
+                set y [expr {$y1 - [ord::microns_to_dbu 1.08]}]
+            }
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend repeaters $buffer $pair
+            set feed $output
+        }
+        incr nets
+    }
+    puts "FENCE $nets clock nets into the pin channels repeated by $added buffers"
+    return $repeaters
+}

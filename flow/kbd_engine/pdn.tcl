@@ -27,22 +27,36 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7 \
     -extend_to_core_ring
 
-# The rows east of the store start at the macros' halo, where the nearest
-# strap lies 5 um into the datapath. The tree's branch buffers stand in a
-# column there and drew the block's deepest drop along the rails, so one
-# more strap pair runs just inside the rows' west end.
-set block     [ord::get_db_block]
-set dbu       [$block getDbUnitsPerMicron]
-set core_x0   [[$block getCoreArea] xMin]
+# Rows that start beside a macro's halo can lie up to 5 um from the nearest
+# strap, and the tree's buffers beside the macros drew the block's deepest
+# drop along the rails there. One more strap pair therefore runs just inside
+# the rows at the store's east end, on the channel side of every store macro
+# and on both sides of the candidate list.
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set core_x0 [[$block getCoreArea] xMin]
 set store_end 0
+set edges {}
 foreach inst [$block getInsts] {
-    if {[string match "u_chan_store.*" [$inst getName]] && [[$inst getMaster] isBlock]} {
-        set store_end [expr {max($store_end, [[$inst getBBox] xMax])}]
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[string match "u_chan_store.*" [$inst getName]]} {
+        set store_end [expr {max($store_end, [$box xMax])}]
+        if {[string match "*u_bank0*" [$inst getName]]} {
+            lappend edges [expr {double([$box xMax] - $core_x0) / $dbu + 1.08 + 0.45}]
+        } else {
+            lappend edges [expr {double([$box xMin] - $core_x0) / $dbu - 1.08 - 0.45 - 0.312}]
+        }
+    } else {
+        lappend edges [expr {double([$box xMin] - $core_x0) / $dbu - 1.08 - 0.45 - 0.312}]
+        lappend edges [expr {double([$box xMax] - $core_x0) / $dbu + 1.08 + 0.45}]
     }
 }
-set edge_strap [expr {double($store_end - $core_x0) / $dbu + 1.08 + 0.45}]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $edge_strap \
-    -number_of_straps 1 -extend_to_core_ring
+lappend edges [expr {double($store_end - $core_x0) / $dbu + 1.08 + 0.45}]
+foreach edge_strap $edges {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $edge_strap \
+        -number_of_straps 1 -extend_to_core_ring
+}
 
 # Ring
 # The rows of each pin channel are cut off by the macros and the cell-free
