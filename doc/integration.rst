@@ -40,6 +40,8 @@ Test                    ``test_mode``, ``scan_en``, ``scan_in[39:0]``,          
 
 Signals route on M2 to M7 inside the macro, and M8 and M9 carry its power.
 
+The channel-estimate pins stand 72 nm inside the notch's west-facing edge, because the router treats the area outside the die as wide metal and the M6 spacing to it is 72 nm. The channel-estimation block's M6 wires must therefore reach 72 nm into the macro's outline to meet them. Every other pin lies on the outline.
+
 ============
 3 Clocks
 ============
