@@ -90,7 +90,7 @@ u_eng_6      (0.000, 440.880)      R0
 u_eng_7      (341.442, 440.880)    MY
 ===========  ====================  ===========
 
-Rows keep 2.16 um clear of an engine's east and west edges for pin access, and 0.54 um of its north and south edges. The row under the notch's south edge stops at the notch's x, because its upper rail would lie on the notch edge, where the supply straps end short of it.
+Rows keep 2.16 um clear of an engine's east and west edges for pin access, and 0.54 um of its north and south edges. The row under the notch's south edge stops at the notch's x, because its upper rail would lie on the notch edge, where the supply straps end short of it. The rows on the die's south and north edges are removed, because their outer rails and the grid's vias on them would lie half outside the die.
 
 ======================
 3 Spine and Channels
@@ -129,7 +129,7 @@ Every pin is placed by script, on a routing track of its layer, with the groups 
 Pins                                           Edge                       Layers  Span
 =============================================  =========================  ======  ==================================
 ``rx_*`` (118)                                 west, middle channel       M4, M6  y 298.89 to 306.66, alternating
-``ch_*`` (114)                                 notch, west-facing         M6      y 369.17 to 391.70, x = 594.810
+``ch_*`` (114)                                 notch, west-facing         M6      y 369.17 to 391.70, x = 594.738
 ``clk``, ``rst_n``, ``scan_en``,               south, foot of the spine   M7      x 294.41 to 300.41
 ``test_mode``
 ``llr_*`` (162)                                south, under the spine     M5      x 256.37 to 292.41 and 302.41 to
@@ -148,7 +148,9 @@ The channel-estimate pins border engine 5, so they use M6 alone and their buffer
 5 Routing Layers
 =================
 
-Top signals route on M2 to M7, and clock nets on M4 to M7. Over the engines only M6 and M7 are free, because the engine abstract obstructs M1 to M5. M8 and M9 carry only power.
+Top signals route on M2 to M7, and clock nets on M4 to M7. Over the engines only M6 and M7 are free, because the engine abstract blocks every layer that the engine uses, M1 to M5, over its whole area. M8 and M9 carry only power.
+
+The channel-estimate pins end 72 nm inside the notch's west-facing edge. The router treats the area outside the die as wide metal, and a pin that touched the edge broke the 72 nm M6 spacing to it, once on each of the 114 pins.
 
 =============
 6 Power Grid
@@ -168,7 +170,7 @@ M9     vertical     6.0       50, under bump columns    VDD at x = 25 + 50i, VSS
 M9     vertical     1.6       50, between them          VSS at x = 37.5 + 50i, VDD at x = 62.5 + 50i
 =====  ===========  ========  ========================  ===============================================
 
-The via arrays between M6 and M7 use a cut pitch of 0.078 um, because the default pitch leaves 34 nm between V6 cuts where the deck wants 45 nm. Those between M8 and M9 use 0.114 um. The engines join the M6 straps through a macro grid that adds only the M5 to M6 vias.
+The via arrays between M6 and M7 use a cut pitch of 0.078 um, because the default pitch leaves 34 nm between V6 cuts where the deck wants 45 nm. Those between M8 and M9 use 0.114 um. The engines join the M6 straps through a macro grid that adds only the M5 to M6 vias. The grid generator runs the straps and their pin shapes 9 nm past the south and north edges, as far as the removed edge rows' rails would reach, so every supply shape is clipped to the die after the grid is built.
 
 6.1 Engine ties
 ---------------
