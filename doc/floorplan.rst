@@ -175,12 +175,12 @@ The via arrays between M6 and M7 use a cut pitch of 0.078 um, because the defaul
 6.1 Engine ties
 ---------------
 
-The M6 ties cross each engine every 4.32 um for each rail. VDD ties lie 1.08 um above the engine's origin and every 4.32 um after it, and VSS ties 3.24 um above it and every 4.32 um after it, 29 and 28 per engine for the estimated outline. The row pitch is a multiple of 4.32 um, so these heights are the same in all eight engines, and MY mirroring leaves them in place. The pdn stage reads them back from the grid and stops if any engine differs. The engine's IR analysis is fed at exactly these positions.
+The M6 ties cross each engine every 4.32 um for each rail. VDD ties lie 1.08 um above the engine's origin and every 4.32 um after it, and VSS ties 3.24 um above it and every 4.32 um after it, 29 of each per engine on the frozen outline. The row pitch is a multiple of 4.32 um, so these heights are the same in all eight engines, and MY mirroring leaves them in place. The pdn stage reads them back from the grid and stops if any engine differs. The engine's IR analysis is fed at exactly these positions, where the ties cross its M5 straps (``signoff/kbd_engine_ties.toml``, written by ``scripts/make_tie_sources.py`` from the engine's pdn stage DEF).
 
 6.2 Bumps
 ---------
 
-The chip's bump array has a bump every 50 um for each rail, and each pad is 16 um square. VDD bumps stand at (25 + 50i, 25 + 50j) and VSS bumps at (50 + 50i, 50 + 50j), in die coordinates, so the nearest bumps of opposite rails are 35 um apart. Only bumps whose whole pad lies over the L feed the top, 156 for VDD and 140 for VSS.
+The chip's bump array has a bump every 50 um for each rail, and each pad is 16 um square. VDD bumps stand at (25 + 50i, 25 + 50j) and VSS bumps at (50 + 50i, 50 + 50j), in die coordinates, so the nearest bumps of opposite rails are 35 um apart. Only bumps whose whole pad lies over the L and lands on a widened M9 strap feed the top, 167 for VDD and 156 for VSS on the frozen outline.
 
 Sign-off's IR analysis is fed at the bumps, never over every strap. Each bump is modelled as nine source points on the widened M9 strap beneath its pad, three across the strap (at -2, 0 and +2 um from the pad centre) and three along it (at -6, 0 and +6 um). The points are written to ``signoff/kbd_top_bumps.toml`` by ``scripts/make_bump_sources.py`` from the pdn stage's DEF, which places each point on a strap that the DEF contains.
 
