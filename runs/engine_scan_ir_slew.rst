@@ -9,7 +9,7 @@ Run record: engine scan enable, drop and clock slew
 1. Runs
 =======
 
-Runs 24 to 32 start from run 23 and change the engine's layout constraints,
+Runs 24 to 33 start from run 23 and change the engine's layout constraints,
 power grid and clock tree. Each run went from synthesis to the views with
 four threads. The flow's figures are those of the extracted database after
 the repair stage. The sign-off figures come from runs of the listed checks
@@ -36,6 +36,7 @@ Run    Change against the run named                                Global     Fi
 31     run 30, clock repeaters in the pin channels                 -44.4      +11.0, +15.0    0
 32     run 31, strap pairs on the channel side of every store      -45.9      +11.0, +15.0    0
        macro
+33     run 32, routed slew repaired with 5% in hand                -45.9      +11.0, +15.1    0
 =====  ==========================================================  =========  ==============  ==========
 
 2. Scan enable
@@ -70,7 +71,8 @@ deepest drop lay in rows that begin beside a macro's halo, up to 5 um from
 the nearest strap, where the tree's buffers stand: first the column of
 branch buffers at the store's east end, then the SRAM clock buffers at the
 channel ends. Extra strap pairs just inside those rows took the drop down
-as the following table shows.
+as the following table shows. From run 32 on, both rails meet the 0.5%
+share.
 
 =====  ====================================  ==========  ==========  ===================================
 Run    Straps added                          VDD         VSS         Worst place
@@ -78,7 +80,7 @@ Run    Straps added                          VDD         VSS         Worst place
 23     none (fed over every strap)           2.567%      1.719%      ``clkbuf_7_4__f_clk`` (188.4, 61.3)
 28     store's east end                      0.549%      0.649%      ``clkbuf_sram_0`` (223.1, 45.1)
 30     and both sides of the candidate list  0.549%      0.637%      ``clkbuf_sram_4`` (122.0, 105.6)
-32     and the channel side of every macro   see below   see below
+32     and the channel side of every macro   0.453%      0.461%      ``u_eng_in.u_qr_fifo`` (250.8, 85.1)
 =====  ====================================  ==========  ==========  ===================================
 
 5. Clock slew into the pin channels
@@ -95,7 +97,30 @@ drives that channel's leaves and the next repeater. Run 31's sign-off slack
 passes at every corner and mode, and one pin stays over the limit by 1 ps
 (``u_chan_store.g_pair[0].u_pair.stage_out[25]$_DFFE_PP_/SI``, 321 ps).
 
-6. Not run or not checked
+6. Whole sign-off of run 33
+===========================
+
+Run 33 had a whole sign-off run (``signoff run signoff/kbd_engine.toml
+--record``, six cores, 24 minutes), which wrote the engine's figures to
+``runs/signoff.csv``. It ended::
+
+   SIGNOFF OPEN kbd_engine (not signed off): 26 passed; open: electrical
+   figures: synth_cells=34505 die_area_um2=31810 core_area_um2=28798 cell_area_um2=6858.9
+            power_mw=39.534 period_ns=0.709 setup_slack_ns=0.014489 hold_slack_ns=0.010341
+
+Every check but one passes, among them slack at every corner and mode,
+clock-pin slew, mutants (27 of 30) and the drop fed at the ties::
+
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 0.45286 % (at most 0.5), 3.17 mV at input2990 (252.045, 85.05)
+         drop/VSS: 0.46071 % (at most 0.5), 3.23 mV at clkbuf_0_clk (251.694, 29.16)
+
+The open item is the slew of three data pins in the pin channels, up to
+340 ps at ``rebuffer1421/A`` against 320 ps, which stands in
+``signoff/pending``. Repairing slew with 5% in hand on the routed database
+did not remove it.
+
+7. Not run or not checked
 =========================
 
 Runs 25 and 26 were stopped after global routing, and a trial with the

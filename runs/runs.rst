@@ -564,6 +564,106 @@ utilization over the bounding box.
      - 0
      - n/a
      - ``engine_signoff_closure``
+   * - 24
+     - as run 23, scan_en bound to 1.5 ns in layout, outputs 60% outside
+     - GDS and views
+     - -85.1
+     - -4,364
+     - +6.5
+     - n/a
+     - 0
+     - n/a
+     - ``engine_scan_ir_slew``
+   * - 25
+     - as run 24, tree buffers at most 45 um apart, non-default rule on every level (stopped)
+     - global route
+     - -270.1
+     - -64,912
+     - -54.0
+     - n/a
+     - n/a
+     - n/a
+     - ``engine_scan_ir_slew``
+   * - 26
+     - as run 23, outputs 60% outside (stopped)
+     - global route
+     - -341.0
+     - -77,533
+     - -58.1
+     - n/a
+     - n/a
+     - n/a
+     - ``engine_scan_ir_slew``
+   * - 27
+     - as run 23, scan_en bound to 1.5 ns in layout
+     - GDS and views
+     - +3.3
+     - 0
+     - +4.6
+     - n/a
+     - 0
+     - n/a
+     - ``engine_scan_ir_slew``
+   * - 28
+     - as run 27, strap pair at the store's east end, IR fed at the top's ties
+     - GDS and views
+     - +4.0
+     - 0
+     - +14.7
+     - n/a
+     - 0
+     - n/a
+     - ``engine_scan_ir_slew``
+   * - 29
+     - as run 28, port nets kept from repair, 10 ps setup margin in the repair stage
+     - GDS and views
+     - +11.6
+     - 0
+     - +15.0
+     - n/a
+     - 0
+     - n/a
+     - ``engine_scan_ir_slew``
+   * - 30
+     - as run 29, strap pairs on both sides of the candidate list
+     - GDS and views
+     - +7.5
+     - 0
+     - +13.3
+     - n/a
+     - 0
+     - n/a
+     - ``engine_scan_ir_slew``
+   * - 31
+     - as run 30, clock repeaters in the pin channels
+     - GDS and views
+     - +11.0
+     - 0
+     - +15.0
+     - n/a
+     - 0
+     - n/a
+     - ``engine_scan_ir_slew``
+   * - 32
+     - as run 31, strap pairs on the channel side of every store macro
+     - GDS and views
+     - +11.0
+     - 0
+     - +15.0
+     - n/a
+     - 0
+     - n/a
+     - ``engine_scan_ir_slew``
+   * - 33
+     - as run 32, routed slew repaired with 5% in hand
+     - GDS and views
+     - +11.0
+     - 0
+     - +15.1
+     - n/a
+     - 0
+     - n/a
+     - ``engine_scan_ir_slew``
 
 Run 16 met setup and hold at the clock tree stage (+1.6 ps, hold +7.9 ps).
 The figures in its row were taken as those of the extracted final
