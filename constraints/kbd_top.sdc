@@ -208,13 +208,15 @@ if {$scan_free} {
 # ============================================================================
 
 # The clocks are asynchronous and configuration and status cross only through
-# the request and acknowledge handshakes. Each path is bounded to one core
-# period so that a handshake word settles within one receiving cycle.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# the request and acknowledge handshakes. Each path between registers is
+# bounded to one core period so that a handshake word settles within one
+# receiving cycle. The bound names the registers, because scan_en, which is
+# timed against both clocks, would otherwise get it in shift too.
+set_max_delay 709 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock hclk]
 # Hold between unrelated edges has no meaning for the handshake
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 # Same bound from the fabric side to the core
-set_max_delay 709 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay 709 -ignore_clock_latency -from [all_registers -clock hclk] -to [all_registers -clock clk]
 # Hold between unrelated edges has no meaning for the handshake
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
