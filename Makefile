@@ -15,7 +15,7 @@ include tools/flow.mk
 -include $(FLOW_DIR)/$(LEVEL)/config.mk
 
 .PHONY: ci ci-bench ci-engine ci-top all synth floorplan pdn place cts route eco final views gds \
-        sram-views checks early equiv flat handoff signoff clean-level help
+        sram-views checks early equiv flat handoff picture signoff clean-level help
 .DEFAULT_GOAL := help
 
 help:
@@ -206,6 +206,16 @@ flat:
 	    || { tail -n 20 $(FLAT_DIR)/$${mode}_$$corner.log; exit 1; }; \
 	  grep '^FLAT' $(FLAT_DIR)/$${mode}_$$corner/summary.txt | head -n 1; \
 	done; done
+
+# Layout picture of a level's final DEF, scaled down for the documents
+PICTURE_WIDTH_kbd_engine := 800
+PICTURE_WIDTH_kbd_top    := 900
+
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_LEFS='$(GDS_LEFS)' \
+	  PICTURE_PNG=$(BUILD_DIR)/$(LEVEL).png openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl \
+	  > $(BUILD_DIR)/logs/picture.log 2>&1
+	convert $(BUILD_DIR)/$(LEVEL).png -resize $(PICTURE_WIDTH_$(LEVEL))x -colors 64 doc/images/$(LEVEL)_final.png
 
 signoff: gds $(SRAM_VIEWS)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out $(BUILD_DIR)/signoff
