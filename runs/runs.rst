@@ -454,6 +454,66 @@ utilization over the bounding box.
      - 249
      - 61.94% of the L
      - ``first_signoff``
+   * - T26
+     - engine run 28, pins 72 nm inside the notch edge, edge rows removed, repair stage on the routed database
+     - repair stage
+     - -59.1
+     - -802
+     - +3.7
+     - 0
+     - 56
+     - n/a
+     - ``top_final_signoff``
+   * - T27
+     - engine run 27 with every engine layer blocked in its abstract, clock gates sized up (trial, stopped)
+     - detailed route
+     - -116.3
+     - -8,505
+     - +1.8
+     - 0
+     - 0
+     - n/a
+     - ``top_final_signoff``
+   * - T28
+     - kit-cell reset bypass, engine run 29, supply wires clipped to the die
+     - final
+     - -19.1
+     - -321
+     - +6.1
+     - 0
+     - 66
+     - n/a
+     - ``top_final_signoff``
+   * - T29
+     - engine run 33, supply pin shapes clipped, regions lifted while the tree is built
+     - final
+     - -31.2
+     - -1,703
+     - +9.9
+     - 0
+     - 0
+     - n/a
+     - ``top_final_signoff``
+   * - T30
+     - crossing bound between the clocks on registers alone
+     - final
+     - -37.6
+     - -1,331
+     - +2.9
+     - 0
+     - 0
+     - n/a
+     - ``top_final_signoff``
+   * - T31
+     - test_mode open in layout, only buffered port nets kept from repair; whole sign-off
+     - final
+     - -59.1
+     - -110
+     - +9.6
+     - 0
+     - 0
+     - n/a
+     - ``top_final_signoff``
    * - 13
      - RTL with the read and write chains registered in each pair (34,404 cells), fence of one gate level
      - global route
