@@ -48,7 +48,7 @@ R7    48 reals and the order leave about 10.5 bits a      medium    A scale expo
       real in 512, while the norm of a 12-bit column                to the LLR scaling, with the fixed-point formats    ``+test=workload``, QR unit bench
       needs about 16 bits. R needed a scale for each                of Q, R and z specified.
       subcarrier that z and the LLRs did not see.
-R8    ``scan_en`` and ``test_mode``, held to half the     medium    Both are held at 0 by case analysis in ``func``,    sign-off timing in both modes,      open
+R8    ``scan_en`` and ``test_mode``, held to half the     medium    Both are held at 0 by case analysis in ``func``,    sign-off timing in both modes,      closed
       core period, would have about 300 ps to reach                 with the reason, and timed only in ``shift``.       flat timing
       every scan flip-flop and clock gate across 800 x
       540 um.
@@ -75,10 +75,12 @@ C3    A fabric reset alone could leave the running core   high      The sender's
       reset cleared request and word while the core was             only when request and synchronized acknowledge are  bench
       still capturing. The status crossing had the same             both low, in both directions.
       fault.
-C4    The reset synchronizer's output falls anywhere in   medium    Two further flip-flops without asynchronous reset   sign-off crossing check,            open
+C4    The reset synchronizer's output falls anywhere in   medium    Two further flip-flops without asynchronous reset   sign-off crossing check,            closed
       the cycle, so reset assertion reached                         follow each synchronizer, before any logic or       ``+test=reset_min``, four-state
       synchronous-reset flip-flops asynchronously.                  clock gate, and their cycles are counted in the     reset simulation
-                                                                    minimum reset lengths.
+                                                                    minimum reset lengths. The test bypass is built
+                                                                    from kit cells, so that no consensus term lets
+                                                                    ``rst_n`` past it in functional mode.
 C5    The drop along an engine's M5 straps between M6     medium    The M6 straps cross each engine at the pitch        IR-drop run with bump sources,      open
       ties was in neither share. 42 mW over 29,400 um2              derived in the *Specification*, section 8, fixed    engine IR-drop run fed at the ties
       at 0.7 V, a 5.4 um strap pitch and 3.4 ohm/um give            in the floorplan. The engine's IR analysis is fed
@@ -90,9 +92,10 @@ L2    A synchronous reset does not reach flip-flops       low       Clock gates 
       behind a closed clock gate.                                   reset.                                              ``+test=reset_min``
 L3    The merge network has to keep 12 cycles a layer at  low       The network is sized for the 12-cycle loop at       merge-sorter unit bench at K of 4,  closed
       K of 16.                                                      every K from 4 to 16.                               8 and 16
-L4    The received-vector pins need M6 as well as M4 in   low       Received-vector pins on M4 and M6,                  floorplan global-route overflow     open
-      the 12 um channel, and the channel-estimate pins              channel-estimate pins on M6 with their buffers      check, pin-side check
-      border an engine.                                             south of the notch's corner.
+L4    The received-vector pins need M6 as well as M4 in   low       Received-vector pins on M4 and M6,                  floorplan global-route overflow     closed
+      the 12 um channel, and the channel-estimate pins              channel-estimate pins on M6, 72 nm inside the       check, pin-side check, router
+      border an engine.                                             notch's edge, with their buffers south of the       violations of the routed top
+                                                                    notch's corner.
 L5    A transfer in the cycle where a reset is asserted,  low       The outcomes are stated in the *Interface           ``+test=malformed``,                closed by decision
       malformed sets, a core reset inside a set and                 Specification*, sections 6 and 7.                   ``+test=core_reset`` check the RTL
       never-written subcarriers had no stated outcome.
@@ -105,4 +108,4 @@ L8    Sign-off's utilization figure is taken over the     low       The project'
 ====  ==================================================  ========  ==================================================  ==================================  ==================
 
 
-Rows marked closed have had every covering run pass on the frozen RTL: the twelve testbench runs (117.54 M vectors/s on the workload), the unit testbenches of the engine, the QR unit and the top, the four-state reset simulation, and the whole-slot simulation, which completed one slot in 603,736 cycles of the 705,000 available. R4 closed with engine run 23, which routed with no violation after one overflowing edge in global routing. R10 closed with the outline derived at RTL freeze (*Floorplan*, section 1): the routed engine measures 61.6% and the placed top 61.94% over the L, by the project's own check, which also closes L8. Rows R8, R9, C4, C5 and L4 stay open: sign-off's shift-mode timing, IR drop and reset crossing check fail at the top, the engine's drop exceeds its share, and the router left faults at the channel-estimate pins. The figures are in ``runs/first_signoff.rst``.
+Rows marked closed have had every covering run pass: the twelve testbench runs (117.54 M vectors/s on the workload), the unit testbenches of the engine, the QR unit and the top, the four-state reset simulation, and the whole-slot simulation, which completed one slot in 603,736 cycles of the 705,000 available. R4 closed with engine run 23, which routed with no violation after one overflowing edge in global routing. R10 closed with the outline derived at RTL freeze (*Floorplan*, section 1): the routed engine measures 61.6% and the placed top 61.87% over the L, by the project's own check, which also closes L8. C4 closed with the crossing check of the top's whole sign-off (run T31), once the synchronizer's bypass was built from kit cells. L4 closed with the top's routes from run T29 on, which have no router violation. R8 closed with run T31: every ``scan_en`` and ``test_mode`` path meets in the top's sign-off and in flat timing in both modes, and the hold misses that remain in shift are the ``llr_ready`` port paths, listed in ``signoff/pending``. R9 and C5 stay open: the engine's own drop fed at the ties is 0.461% against its 0.5% share (engine run 33), but the top's drop at the engines' supply nodes is 1.95% against 1.5% (run T31), so every engine exceeds the 2.0% of both shares. The figures are in ``runs/engine_scan_ir_slew.rst`` and ``runs/top_final_signoff.rst``.
