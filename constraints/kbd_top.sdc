@@ -45,7 +45,7 @@ if {$mode eq "func" && !$scan_free} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
-if {$mode eq "func"} {
+if {$mode eq "func" && !$scan_free} {
     # Static in functional operation, so the synchronizer bypasses stay off
     set_case_analysis 0 [get_ports test_mode]
 }
@@ -194,6 +194,10 @@ if {$scan_free} {
     # here has repair build the top's tree for speed, where a tree built for
     # slew alone missed shift by 5.5 ns.
     set_max_delay 3000 -from [get_ports scan_en]
+    # Layout flow only. test_mode is left open as well, so that the path of
+    # rst_n through the synchronizers' bypass, which shift bounds to 709 ps,
+    # is timed and repaired. test_mode itself is static in either mode.
+    set_max_delay 3000 -from [get_ports test_mode]
     # Layout flow only. The scan ports meet their setup in shift, so func
     # keeps only their hold checks for repair.
     set_false_path -setup -from [get_ports {scan_in[*]}]

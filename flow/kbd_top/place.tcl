@@ -50,10 +50,14 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # Repair may otherwise fold a port buffer into the logic behind it, which
-# left llr_ready driving gates straight from its pin
+# left llr_ready driving gates straight from its pin. Only the net between a
+# pin and its own buffer is kept, so that test_mode, which has no buffer
+# under case analysis, is still buffered by repair.
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1 || [[[lindex $iterms 0] getInst] getMaster] ne [[ord::get_db] findMaster $port_buffer]} continue
     set_dont_touch [get_nets [$net getName]]
 }
 
