@@ -2,43 +2,45 @@
 
 The subsystem detects four spatial layers of 64-QAM on every data subcarrier of one 100 MHz carrier. A sorted-QR unit at the top turns each subcarrier's 4x4 channel estimate into Q^H, R and a column order, and writes them into the one of eight detector engines that owns the subcarrier. Each engine forms Q^H·y, runs a breadth-first K-best search over eight real layers, and forms max-log LLRs from the survivors. It is built in ASAP7 at 1.41 GHz as two levels: the top `kbd_top` (an L-shaped outline) and the hardened engine `kbd_engine`, placed eight times in two mirrored columns around a spine. The survivor count is `kbd_pkg::K = 4`, the value that brought the engine nearest its cell estimate (runs/r01_k_sizing.rst).
 
-![Top level after routing (run T25): eight engines in two columns around the spine, with the QR unit and register file south of the notch](doc/images/kbd_top_final.png)
+![Top level after routing (run T31): eight engines in two columns around the spine, the notch at the north-east corner, the QR unit and register file south of it](doc/images/kbd_top_final.png)
 
-The routed engine is in `doc/images/kbd_engine_final.png`: four facing SRAM pairs with their pin channels on the west, the datapath towards the spine edge.
+The routed engine (run 33) is in `doc/images/kbd_engine_final.png`: four facing SRAM pairs with their pin channels on the west, the datapath towards the spine edge. Both pictures are drawn by `make picture`.
 
-**Status: not signed off.** The RTL is frozen at commit b0272a4, and both levels reach GDS. A whole sign-off run of the engine has been made and fails; the top's whole runs fail on the items they reached, but none has finished (the last was ended by the machine running out of memory). Every failing item stands in `signoff/pending` with its figure. The records are `runs/first_signoff.rst` (sign-off and flat timing), `runs/engine_signoff_closure.rst` and `runs/top_placement_closure.rst`.
+**Status: not signed off.** Both levels reach GDS with no router violation, and each has had a whole sign-off run. The engine's ends OPEN with 26 checks passed and one item open, the slew of three data pins; the top's ends FAIL with 24 checks passed, on its IR drop (1.95% against 1.5%) and one DRC rule (M9's maximum width at the widened straps under the bumps), with its port-path slack, mutants and the engine's open item left open. Every failing item stands in `signoff/pending` with its figure. The RTL was frozen at commit b0272a4, with one change since for a reason from sign-off (commit 0655c4e, the reset synchronizer's test bypass). The records are `runs/engine_scan_ir_slew.rst` (engine runs 24 to 33 and the engine's whole sign-off) and `runs/top_final_signoff.rst` (top runs T26 to T31, the top's whole sign-off and flat timing).
 
 ## Targets and measured results
 
-The figures come from the runs named, on the RTL of commit b0272a4 and the flow of commit 81028ba (engine run 23, top run T25). The SRAM views are typical-only, so every timing figure that includes an SRAM path is an estimate.
+The figures come from the runs named: engine run 33 and top run T31, built from the scripts of commit 07afd07, with the engine's whole sign-off in `runs/signoff.csv`. The SRAM views are typical-only, so every timing figure that includes an SRAM path is an estimate.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Throughput, eight engines | 117.0 M vectors/s | 117.54 M vectors/s | testbench `+test=workload`, sign-off bench | met |
 | One slot, estimates then vectors | 705,000 cycles | 603,736 cycles | whole-slot simulation (tests/slot) | met |
 | Latency rx port to engine, engine to llr port | 5 cycles | 4 cycles each | top unit testbench | met |
-| Testbench, design and gate-level runs at both levels | pass | pass, 12 runs; gatesim 24 of 24 at each level | whole sign-off runs | met |
-| Coverage, lines and branches | 90% | top 99.74% and 99.11%, engine 100% and 99.19% | `signoff run --only coverage` | met |
-| Mutants (general draw) | 85% | top 24 of 30 (80%), engine 27 of 30 (90%); control draws pass | sign-off mutants check (runs/mutant_survivors.rst) | engine met, top open |
-| Engine cells (planned 34,000, limit 68,000) | 68,000 | 34,505 | sign-off size | met |
-| Top's own cells (planned 32,000, limit 64,000) | 64,000 | 53,229 | synthesis, run T25 | within limit, 66% over the estimate (the QR unit holds 38,000) |
-| Engine setup and hold, routed, SS and FF | 0 ps | setup +4.2 ps, hold +12.0 ps (sign-off slack passes) | engine run 23 | met |
-| Engine router violations | 0 | 0 | engine run 23 | met |
-| Engine slew and clock-pin slew | 320 ps; 60 ps at TT | 43 pins over 320 ps (up to 405 ps), 22 clock pins over 60 ps (up to 222 ps) | engine sign-off | open |
-| Static IR drop, engine | 0.5% | 2.57% VDD, 1.72% VSS | engine sign-off | open |
-| Top setup at SS after placement | -35 ps | +11.4 ps, hold +25.7 ps | top run T25 | met |
-| Top after routing, setup and hold | 0 ps | -109.7 ps setup, -14.8 ps hold (flow, extracted) | top run T25 | open |
-| Top router violations | 0 | 249 (228 at the channel-estimate pins on the notch edge, 21 supply metal past the die's north edge) | top run T25 | open |
-| Flat timing, both levels, func | 0 ps | setup -167.9 ps at SS, hold -64.1 ps at FF; engine edges -19.8 to -56.6 ps at SS | `make flat` | open |
-| Flat timing, shift | 0 ps | setup -6.4 ns at SS on the scan enable tree | `make flat` | open |
-| Utilization over the L | 62% | top 61.94% placed; engine 61.6% routed | scripts/check_top_floorplan.py, engine run 23 | met |
+| Testbench and gate-level runs at both levels | pass | bench 15 of 15 (engine) and 16 of 16 (top) items; gatesim 24 of 24 at each level | whole sign-off runs | met |
+| Coverage, lines and branches | 90% | engine 100% and 99.19%, top 99.74% and 99.30% | whole sign-off runs | met |
+| Mutants (general draw) | 85% | engine 27 of 30 (90%), top 24 of 30 (80%); control draws pass | whole sign-off runs (runs/mutant_survivors.rst) | engine met, top open |
+| Engine cells (planned 34,000, limit 68,000) | 68,000 | 34,496 | engine sign-off size | met |
+| Top's own cells (planned 32,000, limit 64,000) | 64,000 | 52,697 | synthesis, run T31 | within limit, 65% over the estimate (the QR unit holds 38,000) |
+| Engine setup and hold, routed, every corner and mode | 0 ps | setup +14.5 ps, hold +10.3 ps | engine run 33 sign-off | met |
+| Engine slew | 320 ps | 3 data pins over, up to 340 ps | engine run 33 sign-off | open |
+| Engine clock-pin slew and port skew | 60 ps at TT; 35 ps | 38.9 ps; 14.3 ps | engine run 33 sign-off | met |
+| Static IR drop, engine, fed at the top's ties | 0.5% | 0.453% VDD, 0.461% VSS | engine run 33 sign-off | met |
+| Router violations, both levels | 0 | 0 and 0 | engine run 33, top run T31 | met |
+| Top setup at SS after placement | -35 ps | +26.4 ps, hold +25.7 ps | top run T31 | met |
+| Top setup and hold, routed, every corner and mode | 0 ps | setup -36.7 ps (2 ends, `llr_ready` into a clock-gate enable), hold -4.2 ps (3 ends, `llr_ready`); every other check passes | top run T31 sign-off | open |
+| Top clock checks (tree, slew, port skew) | pass | pass | top run T31 sign-off | met |
+| Static IR drop, top, fed at the bumps | 1.5% | 1.95% VDD, 1.85% VSS, at the engines' supply nodes; with the engine's own 0.461% every engine is over the 2.0% of both shares (scripts/engine_row_drop.py) | top run T31 sign-off | open |
+| Flat timing across both levels, func | 0 ps | setup -79.9 ps and hold -65.8 ps at SS, on the LLR port paths alone; every engine edge met at SS and FF (setup +14.8 ps, hold +23.1 ps at worst) | `make flat` on T31 | open |
+| Flat timing, shift | 0 ps | setup +243.2 ps at SS; hold as in func | `make flat` on T31 | met for setup |
+| Utilization over the L | 62% | top 61.87% placed (run T31); engine 59.2% placed over its core (run 33), 61.6% routed (run 23) | scripts/check_top_floorplan.py, scripts/check_engine_floorplan.py | met |
 | Scan shift through every chain | all chains | 8 engine chains and 40 top chains pass | scripts/scan_shift.py | met |
 | No control output unknown after reset (four-state) | none | none at either level | scripts/xcheck_reset.sh | met |
-| SLVT share | at most 35% | engine 4.6%, top 11.5% (routed netlists) | scripts/check_vt_share.py | met |
-| Equivalence of the routed netlists | proved | engine in 15 s and top in 33 s (`make equiv`); both also by sign-off's own check | `make equiv`, sign-off equiv | met |
-| DRC and LVS, engine | pass | pass | engine sign-off | met |
+| SLVT share | at most 35% | engine 6.6%, top 16.7% (routed netlists) | scripts/check_vt_share.py | met |
+| Equivalence of the routed netlists | proved | engine in 10 s and top in 15 s (`make equiv`); both also by sign-off's own check | `make equiv`, sign-off equiv | met |
+| DRC and LVS | pass | engine pass; top LVS passes, DRC fails one rule (M9.W.5, 33 markers: the 6 um M9 straps under the bumps against M9's 2 um maximum width) | whole sign-off runs | open at the top |
 
-Open misses are listed in `signoff/pending`, both sign-off items and the flow's own rows (`LEVEL_setup`, `LEVEL_route_drc`).
+Open misses are listed in `signoff/pending`, both sign-off items and the flow's own row for the top's routed setup (`kbd_top_setup`).
 
 ## Surviving mutants
 
@@ -83,10 +85,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci THREADS=4
 
-It runs `signoff run --only lock,design,bench` at both levels and the mutants at the top, takes the engine through routing and its repair stage to its views and the top through routing to GDS, proves both routed netlists against the RTL, times the assembled design flat in both modes at SS and FF, runs the early sign-off, the floorplan checks, the scan shift simulation and the four-state reset check on each level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|eco|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs changes. `make handoff LEVEL=kbd_engine` collects the engine's abstract, timing views, netlist, SPEF, SDC and GDS, `make equiv` proves a level's routed netlist, `make flat` times the top flat, and `make signoff` runs the whole sign-off of a level.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the engine through routing and its repair stage to its views and the top through routing, its repair stage and GDS, proves both routed netlists against the RTL, times the assembled design flat in both modes at SS and FF, runs the early sign-off, the floorplan checks, the scan shift simulation and the four-state reset check on each level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|eco|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs changes. `make handoff LEVEL=kbd_engine` collects the engine's abstract, timing views, netlist, SPEF, SDC and GDS, `make equiv` proves a level's routed netlist, `make flat` times the top flat, `make picture` draws a level's layout picture, and `make signoff` runs the whole sign-off of a level. `scripts/engine_row_drop.py` reads the top's IR analysis and reports the drop at each engine.
 
 ## What is closed and what is open
 
-Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, frozen at commit b0272a4 with the outlines derived from it (`doc/floorplan.rst`, section 1), the testbench at both levels with the workload's throughput and coverage, the whole-slot budget, placement of both levels within the timing target, the routed engine's timing and routing, GDS of both levels with the engine merged into the top, the equivalence of the routed netlists, and the review findings whose covering runs pass (`doc/design_review.rst`).
+Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, frozen with the outlines derived from it (`doc/floorplan.rst`, section 1), the testbench at both levels with the workload's throughput and coverage, the whole-slot budget, placement of both levels within the timing target, routing of both levels with no router violation, GDS of both levels with the engine merged into the top, the engine's timing at every corner and mode, its clock checks, mutants and its drop fed at the ties, the top's clock checks, crossings, electrical checks, LVS and routing, the scan enable in shift at both levels and flat, every engine edge in flat timing in all eight places, the equivalence of the routed netlists, and the review findings whose covering runs pass (`doc/design_review.rst`).
 
-Open: a whole sign-off run of the top to its end, with the top's IR drop against the bump array, DRC and clock checks; the engine's slew at its channel clock branches and its IR drop; the top's timing after routing, its router faults at the notch-edge pins and at the north edge, its reset crossing check and its shift-mode timing of the scan enable tree; flat timing in both modes; the mutant bar at both levels. Each stands in `signoff/pending`.
+Open, each in `signoff/pending`: the engine's slew at three data pins (up to 340 ps against 320 ps); at the top, the `llr_ready` port paths (setup -36.7 ps at two ends, hold down to -4.2 ps at three), the engine view's minimum period (710.93 ps against 709 ps, while the engine's own sign-off meets setup with 14.5 ps to spare), the drop at the engines' supply nodes (1.95% against 1.5%), the M9 straps under the bumps, which are 6 um wide against M9's 2 um maximum width, and the top's mutants (24 of 30); flat timing of the LLR port paths. The engine's port budgets stay at half the period on each side: a 60% output budget cost the engine up to 341 ps inside, and every engine edge meets flat with the budgets as they are (`runs/top_final_signoff.rst`, section 6).
