@@ -170,6 +170,8 @@ M9     vertical     6.0       50, under bump columns    VDD at x = 25 + 50i, VSS
 M9     vertical     1.6       50, between them          VSS at x = 37.5 + 50i, VDD at x = 62.5 + 50i
 =====  ===========  ========  ========================  ===============================================
 
+The 6 um straps under the bump columns break M9's maximum width of 2 um, which sign-off's DRC found in top run T31 (rule M9.W.5). Each must be replaced by several straps of at most 2 um across the pad, and the top's drop analysed again.
+
 The via arrays between M6 and M7 use a cut pitch of 0.078 um, because the default pitch leaves 34 nm between V6 cuts where the deck wants 45 nm. Those between M8 and M9 use 0.114 um. The engines join the M6 straps through a macro grid that adds only the M5 to M6 vias. The grid generator runs the straps and their pin shapes 9 nm past the south and north edges, as far as the removed edge rows' rails would reach, so every supply shape is clipped to the die after the grid is built.
 
 6.1 Engine ties
