@@ -184,7 +184,9 @@ if {$mode eq "func" && !$scan_free} {
     # that nothing reads outside shift
     set_false_path -to [get_ports {scan_out[*]}]
     # An engine's scan inputs reach only the scan muxes of its first flops,
-    # which scan_en holds on the functional input
+    # which scan_en holds on the functional input. The engine's equivalence
+    # check (make equiv LEVEL=kbd_engine) proves it: with scan_en at 0 the
+    # routed engine equals its RTL, which never reads scan_in.
     set_false_path -to [get_pins {u_eng_*/scan_in[*]}]
 }
 
