@@ -235,7 +235,7 @@ ci-bench:
 	signoff run signoff/kbd_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench_top
 
 ci-engine:
-	$(LEVEL_MAKE) views checks early LEVEL=kbd_engine
+	$(LEVEL_MAKE) views gds checks early LEVEL=kbd_engine
 	python3 scripts/check_flow_results.py --level kbd_engine --build build/kbd_engine --stage final
 	python3 scripts/scan_shift.py --level kbd_engine --stage place
 	scripts/xcheck_reset.sh kbd_engine
