@@ -85,7 +85,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci THREADS=4
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the engine through routing and its repair stage to its views and the top through routing, its repair stage and GDS, proves both routed netlists against the RTL, times the assembled design flat in both modes at SS and FF, runs the early sign-off, the floorplan checks, the scan shift simulation and the four-state reset check on each level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|eco|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs changes. `make handoff LEVEL=kbd_engine` collects the engine's abstract, timing views, netlist, SPEF, SDC and GDS, `make equiv` proves a level's routed netlist, `make flat` times the top flat, `make picture` draws a level's layout picture, and `make signoff` runs the whole sign-off of a level. `scripts/engine_row_drop.py` reads the top's IR analysis and reports the drop at each engine.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the engine through routing and its repair stage to its views and GDS and the top through routing, its repair stage and GDS with the engine merged, proves both routed netlists against the RTL, times the assembled design flat in both modes at SS and FF, runs the early sign-off, the floorplan checks, the scan shift simulation and the four-state reset check on each level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|eco|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs changes. `make handoff LEVEL=kbd_engine` collects the engine's abstract, timing views, netlist, SPEF, SDC and GDS, `make equiv` proves a level's routed netlist, `make flat` times the top flat, `make picture` draws a level's layout picture, and `make signoff` runs the whole sign-off of a level. `scripts/engine_row_drop.py` reads the top's IR analysis and reports the drop at each engine.
 
 ## What is closed and what is open
 
