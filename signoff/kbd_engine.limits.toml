@@ -32,3 +32,12 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# Outline fixed at RTL freeze for 62% utilization: 253.368 x 125.550 um
+[[goal]]
+figure = "die_area_um2"
+max    = 31811

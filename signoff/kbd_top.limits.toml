@@ -103,3 +103,9 @@ load_ff    = 5
 [[goal]]
 figure = "bench_mvectors_per_s"
 min    = 117.0
+
+# Outline fixed at RTL freeze for 62% utilization over the L: bounding box
+# 849.744 x 566.460 um, notch 254.934 x 198.180 um
+[[goal]]
+figure = "die_area_um2"
+max    = 481347
