@@ -34,58 +34,23 @@
     "sync": true
   },
   "bench": {
-    "top": "kbd_tb",
+    "top": "kbd_eng_tb",
     "files": [
-      "rtl/common/kbd_reset_sync.sv",
-      "rtl/common/kbd_sync.sv",
-      "rtl/top/kbd_cdc_link.sv",
-      "rtl/top/kbd_cdc.sv",
-      "rtl/top/kbd_event_count.sv",
-      "rtl/top/kbd_llr_out.sv",
-      "rtl/top/kbd_qr_collect.sv",
-      "rtl/top/kbd_qr_multiply.sv",
-      "rtl/top/kbd_qr_normalize.sv",
-      "rtl/top/kbd_qr_square.sv",
-      "rtl/top/kbd_qr_isqrt.sv",
-      "rtl/top/kbd_qr_reciprocal.sv",
-      "rtl/top/kbd_qr_step.sv",
-      "rtl/top/kbd_qr.sv",
-      "rtl/top/kbd_regfile.sv",
-      "rtl/top/kbd_rst_pipe.sv",
-      "rtl/top/kbd_rx_in.sv",
-      "rtl/top/kbd_set_ctrl.sv",
-      "rtl/top/kbd_spine_llr.sv",
-      "rtl/top/kbd_spine_qr.sv",
-      "rtl/top/kbd_spine_vec.sv",
-      "rtl/top/kbd_status.sv",
-      "rtl/top/kbd_top.sv",
       "tb/kbd_tb_pkg.sv",
       "tb/kbd_tb_stream_driver.sv",
-      "tb/kbd_tb_llr_sink.sv",
-      "tb/kbd_tb_scoreboard.sv",
-      "tb/kbd_tb_latency.sv",
-      "tb/kbd_tb_ahb_master.sv",
-      "tb/kbd_tb_port_checker.sv",
-      "tb/kbd_tb.sv"
+      "tb/kbd_eng_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases/*.hex"
     ],
-    "instance": "dut.u_eng_0",
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=sets",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=reset_min +seed=3",
-      "+test=ahb",
-      "+test=malformed",
-      "+test=clip",
-      "+test=pressure",
-      "+test=extremes"
+      "+test=stream",
+      "+test=collide",
+      "+test=banks"
     ]
   },
   "spec": "doc/spec.rst",

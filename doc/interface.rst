@@ -109,7 +109,7 @@ QR unit busy, or the owning engine has no QR credit                             
 
 A column is registered at the port before it is checked, and the last row lets the port see its last mark before ``ch_ready`` can rise again. The ``ch`` port therefore takes at most one column every two cycles.
 
-``llr_valid`` rises when the next LLR word in dispatch order is in the output stage, and the word is held until ``llr_ready`` takes it. ``llr_ready`` may stay low for any time. The engines then stop when their buffers fill, and ``rx_ready`` falls.
+The ``llr`` port is described in section 2.3.
 
 2.2 Engine credits
 ------------------
@@ -117,6 +117,36 @@ A column is registered at the port before it is checked, and the last row lets t
 The engine's ports are true valid/ready, but the top never relies on a ready within a cycle. For each engine it keeps a vector credit count and a QR credit count, set to 2 (``ENG_VEC_DEPTH`` and ``ENG_QR_DEPTH``) by ``rst_n``. Sending a word takes one credit, and each ``sts_vec_credit`` or ``sts_qr_credit`` pulse that comes back through the spine returns one. A word is sent only when a credit is held. The top reads ``vec_ready`` and ``qr_ready`` only to count overruns, one for each word offered while the ready is low, and the word is then lost.
 
 The engine sends an LLR word in each cycle where ``llr_valid`` and ``llr_ready`` are both high. The top raises ``llr_ready`` at an engine only while its gather buffer has room for every word that can still arrive through the spine registers, so no LLR word is dropped.
+
+2.3 LLR port
+------------
+
+The ``llr`` port offers the LLR words in the order of section 6.1. ``llr_valid`` rises when the next word is in the port register, and ``llr_valid`` and ``llr_data`` then hold until ``llr_ready`` takes the word. ``llr_ready`` may stay low for any time. The engines then stop when their buffers fill, and ``rx_ready`` falls. No word is lost or repeated under any pattern of ``llr_ready``, outside a core reset, whose effect on words in flight is given in section 7.1.
+
+The output stage holds two words, the port register and a skid register behind it. The port in the cycle after each case is given in the following table.
+
+================================================================  ==========================================
+Case                                                              Next cycle
+================================================================  ==========================================
+Word offered, ``llr_ready`` low                                   same word offered, ``llr_data`` unchanged
+Word offered, ``llr_ready`` high                                  word taken, ``llr_valid`` low
+``llr_valid`` low, a word in the skid register                    that word offered
+``llr_valid`` low, skid register empty, a word from the gather    that word offered
+``llr_valid`` low, no word held or arriving                       ``llr_valid`` low
+================================================================  ==========================================
+
+``llr_valid`` is therefore low for at least one cycle after every transfer, and the port takes at most one word every two cycles. The gather keeps one grant outstanding at a time and issues the next only when the granted word passes the middle of the spine, so words reach the output stage at least four cycles apart. The port rate therefore never limits the throughput, and the bench checks that spacing at the output stage.
+
+Inside the top, ``llr_ready`` is sampled only by the flip-flop of ``llr_valid`` and by two flip-flops that record the transfer, one for the gather's credit and one for the LLRCNT counter. It reaches no clock gate, output or data select, so no port changes with ``llr_ready`` in the same cycle.
+
+The latency from an engine's output register to the port is counted in rising edges, from the edge that loads the word into the engine's output register up to the first edge after which the word is offered. It is given in the following table for the two cases at the output stage. The limit of 5 cycles in the *Specification*, section 2, applies without contention, which is the first case. Every word finds the output stage empty while ``llr_ready`` is high in every cycle.
+
+===================================================  =============================================================
+Case when the word reaches the output stage          Latency
+===================================================  =============================================================
+Output stage empty                                   4 cycles
+Output stage holds an earlier word                   the edge after the earlier word's transfer, 5 cycles or more
+===================================================  =============================================================
 
 ================
 3 Word Formats

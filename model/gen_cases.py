@@ -548,6 +548,107 @@ def engine_unit_words(rng, k):
 
 
 # ============================================================================
+# Engine port bench cases
+# ============================================================================
+
+# Columns that share one direction, as from closely spaced antennas, leave
+# the last sorted layers weak, so that low-ranked survivors reach the end.
+def correlated_columns(rng, sigma, spread):
+    base = random_columns(rng, sigma)[0]
+    return [[(km.saturate(i + round(rng.gauss(0.0, spread)), 12),
+              km.saturate(q + round(rng.gauss(0.0, spread)), 12)) for i, q in base]
+            for _ in range(4)]
+
+
+def port_channel(rng):
+    kind = rng.choice(("plain", "plain", "correlated", "correlated", "weak", "large"))
+    if kind == "plain":
+        sigma = rng.choice((10, 40, 60, 300))
+        return random_columns(rng, sigma), sigma
+    if kind == "correlated":
+        sigma = rng.choice((40, 60, 300))
+        return correlated_columns(rng, sigma, sigma * rng.choice((0.05, 0.1, 0.25))), sigma
+    if kind == "weak":
+        columns = random_columns(rng, 40)
+        columns[rng.randrange(4)] = random_columns(rng, 4)[0]
+        return columns, 40
+    limit = rng.choice((400, 800, 2047))
+    return uniform_columns(rng, limit), limit // 2
+
+
+# One case in sixteen has a QR word with q at its limits and small
+# diagonals, and y at the sample limits, so that the distances clamp and
+# the partial distances saturate. The engine takes any word of valid
+# fields, although the QR unit never writes such a one.
+def limit_qr(rng):
+    perm = list(range(4))
+    rng.shuffle(perm)
+    q = [[(rng.choice((-512, 511)), rng.choice((-512, 511))) for _ in range(4)] for _ in range(4)]
+    r_diag = [rng.randint(0, 63) for _ in range(4)]
+    r_off = [(rng.randint(-1024, 1023), rng.randint(-1024, 1023)) for _ in range(6)]
+    return km.pack_qr_word(km.QrWord(q, r_diag, r_off, rng.randrange(4), perm))
+
+
+def port_inputs(rng):
+    if rng.randrange(16) == 0:
+        y = [(rng.choice((-2048, 2047)), rng.choice((-2048, 2047))) for _ in range(4)]
+        return limit_qr(rng), y
+    columns, sigma = port_channel(rng)
+    noise = sigma * rng.choice((0.0, 0.05, 0.1, 0.25, 0.5, 1.0, 2.0)) / 4
+    y = received(rng, columns, random_symbols(rng), noise)
+    return km.qr_word_from_columns(columns), y
+
+
+# The parent ranks of each layer's survivors in key order, for the layers
+# that start from K parents
+def parent_patterns(qr_word, y, k):
+    zr, rr = km.real_model(km.unpack_qr_word(qr_word), y)
+    sources = []
+    km.kbest_search(zr, rr, k, sources=sources)
+    return {tuple(ranks) for ranks in sources if len(ranks) == k}
+
+
+# Groups of 32 cases share a clip magnitude, because the bench changes it
+# only while the engine is idle. Every second case is the first of up to
+# 100 draws that gives the merge a pattern of parents not seen before, so
+# that survivors come from parents of every rank in every order.
+PATTERN_DRAWS = 100
+
+
+def engine_random_words(seed, k):
+    rng = random.Random(900 + seed)
+    seen = set()
+    words = []
+    for group in range(8):
+        clip = 31 if group % 2 == 0 else rng.randrange(1, 31)
+        for index in range(32):
+            for _ in range(1 if index % 2 == 0 else PATTERN_DRAWS):
+                qr_word, y = port_inputs(rng)
+                patterns = parent_patterns(qr_word, y, k)
+                if patterns - seen:
+                    break
+            seen |= patterns
+            rx = rx_word(y, (32 * group + index) << 3, index % 14, rng.randrange(12))
+            words += [qr_word, (clip << 116) | rx, km.detect(qr_word, rx, clip, k)]
+    return words, len(seen)
+
+
+# Sixteen channels, each read by four vectors in turn, as in the top's
+# workload.
+def engine_workload_words(k):
+    rng = random.Random(950)
+    channels = [random_columns(rng, 40) for _ in range(16)]
+    words = []
+    for round_index in range(4):
+        for address, columns in enumerate(channels):
+            y = received(rng, columns, random_symbols(rng), 6)
+            qr_word = km.qr_word_from_columns(columns)
+            rx = rx_word(y, address << 3, round_index, 4)
+            words += [qr_word, (31 << 116) | rx, km.detect(qr_word, rx, 31, k)]
+    return words
+
+
+# ============================================================================
 # Whole slot
 # ============================================================================
 
@@ -591,6 +692,12 @@ def main():
     write_hex(os.path.join(arguments.out, "engine_unit.hex"), unit, UNIT_W)
     write_hex(os.path.join(arguments.out, "engine_trace.hex"), trace, TRACE_W)
     print(f"qr_unit: {len(qr_unit) // 2} cases, engine_unit: {len(unit) // 3} cases, K = {k}")
+
+    for seed in (1, 2):
+        words, patterns = engine_random_words(seed, k)
+        write_hex(os.path.join(arguments.out, f"engine_random_{seed}.hex"), words, UNIT_W)
+        print(f"engine_random_{seed}: {len(words) // 3} cases, {patterns} patterns of parents")
+    write_hex(os.path.join(arguments.out, "engine_workload.hex"), engine_workload_words(k), UNIT_W)
 
     for run in RUNS:
         case = run(k)

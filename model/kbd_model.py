@@ -392,8 +392,9 @@ def partial_distance_increment(b, diagonal, m):
     return (ds * ds) >> INC_SHIFT
 
 
-def kbest_search(zr, rr, k=DEFAULT_K, trace=None):
-    """Returns the layer-0 survivors in key order. trace, if a list, gets each layer's list."""
+def kbest_search(zr, rr, k=DEFAULT_K, trace=None, sources=None):
+    """Returns the layer-0 survivors in key order. trace, if a list, gets each layer's list,
+    and sources the parent ranks of each layer's survivors."""
     survivors = [Survivor(0)]
     for i in range(NUM_REAL_LAYERS - 1, -1, -1):
         children = []
@@ -414,6 +415,8 @@ def kbest_search(zr, rr, k=DEFAULT_K, trace=None):
         survivors = next_survivors
         if trace is not None:
             trace.append([Survivor(s.pd, list(s.symbols)) for s in survivors])
+        if sources is not None:
+            sources.append([rank for _, rank, _ in children[:k]])
     return survivors
 
 

@@ -71,11 +71,11 @@ reason = "scan flops are swapped in after the floorplan and stitched by placemen
 # Extra bench
 # ============================================================================
 
-# The top sends words only on credits, so it never offers one to a full
-# buffer or lets a QR write meet a store read. This bench drives the engine
-# at its own ports to check both, and binds the clock-gate monitor into the
-# kit's clock gates, which the main bench may not do.
+# The engine's own bench with the clock-gate monitor bound into the kit's
+# clock gates. It fails a run where a gated clock pulses while the engine
+# is idle, which no port shows. The bench check refuses a bind into the
+# design, so it runs as a bench of its own.
 [[extra_bench]]
 top      = "kbd_eng_tb"
 files    = ["tb/kbd_tb_pkg.sv", "tb/kbd_tb_stream_driver.sv", "tb/kbd_tb_gate_monitor.sv", "tb/kbd_eng_tb.sv"]
-plusargs = ["+test=stream", "+test=collide", "+test=banks"]
+plusargs = ["+test=workload", "+test=random +seed=1", "+test=random +seed=2", "+test=stream", "+test=collide", "+test=banks"]

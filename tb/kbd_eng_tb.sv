@@ -15,7 +15,6 @@ module kbd_eng_tb;
   localparam int  QR_W         = 512;
   localparam int  QR_ADDR_W    = 9;
   localparam int  QR_PORT_W    = QR_ADDR_W + QR_W;
-  localparam int  CASES        = 200;
   localparam int  CLIP_LSB     = 116;
   localparam int  VEC_DEPTH    = 2;
   localparam int  QR_DEPTH     = 2;
@@ -25,6 +24,10 @@ module kbd_eng_tb;
 
   localparam int  QUIET_AFTER_CYCLES = 100;
   localparam int  QUIET_HOLD_CYCLES  = 200;
+
+  localparam string UNIT_FILE  = "tests/cases/engine_unit.hex";
+  localparam int    UNIT_CASES = 200;
+  localparam int    MAX_CASES  = 256;
 
   string       test_name    = "stream";
   int          seed         = 1;
@@ -124,9 +127,10 @@ module kbd_eng_tb;
   // ==========================================================================
 
   // three lines a case: QR word, vector with its clip above it, LLR word
-  logic [QR_W-1:0]  unit_case [0:3*CASES-1];
+  logic [QR_W-1:0]  unit_case [0:3*MAX_CASES-1];
   logic [LLR_W-1:0] vector_expected [0:4095];
   int               vector_count = 0;
+  int               case_count   = 0;
 
   function automatic logic [QR_W-1:0] case_word(int c);
     return unit_case[3*c];
@@ -257,7 +261,8 @@ module kbd_eng_tb;
   // LLR backpressure
   // ==========================================================================
 
-  int ready_percent = 100;
+  int   ready_percent = 100;
+  logic llr_held      = 1'b0;
 
   function automatic int draw(int range);
     random_state = random_next(random_state);
@@ -265,7 +270,21 @@ module kbd_eng_tb;
   endfunction
 
   always @(posedge clk) begin
-    llr_ready <= (draw(100) < ready_percent);
+    llr_ready <= !llr_held && (draw(100) < ready_percent);
+  end
+
+  // Long holds back the words up into the engine, so that a new word is
+  // formed while the last one still waits at the port and vec_ready falls.
+  logic llr_holds_on = 1'b0;
+
+  initial begin : llr_holds
+    forever begin
+      wait (llr_holds_on);
+      repeat (200 + draw(600)) @(posedge clk);
+      llr_held = llr_holds_on;
+      repeat (100 + draw(300)) @(posedge clk);
+      llr_held = 1'b0;
+    end
   end
 
   // ==========================================================================
@@ -388,10 +407,22 @@ module kbd_eng_tb;
     int n;
     n = c;
     do begin
-      n = (n + 1) % CASES;
+      n = (n + 1) % case_count;
     end while (case_clip(n) != clip);
     return n;
   endfunction
+
+  task automatic load_cases(string path, int count);
+    foreach (unit_case[n]) begin
+      unit_case[n] = 'x;
+    end
+    $readmemh(path, unit_case);
+    if ($isunknown(unit_case[3*count-1])) begin
+      fail($sformatf("%s was not read", path));
+      finish_run();
+    end
+    case_count = count;
+  endtask
 
   // ==========================================================================
   // Runs
@@ -407,6 +438,7 @@ module kbd_eng_tb;
     int address[STREAM_VECTORS];
     int used[STREAM_VECTORS];
     ready_percent = 35;
+    load_cases(UNIT_FILE, UNIT_CASES);
     start_up();
 
     c = 0;
@@ -462,6 +494,7 @@ module kbd_eng_tb;
     ready_percent = 100;
     u_qr.set_gap(0);
     u_vec.set_gap(0);
+    load_cases(UNIT_FILE, UNIT_CASES);
     start_up();
 
     c     = 0;
@@ -515,6 +548,7 @@ module kbd_eng_tb;
     int second;
     int lows[6] = '{0, 1, 37, 128, 200, 255};
     ready_percent = 60;
+    load_cases(UNIT_FILE, UNIT_CASES);
     start_up();
 
     c = 0;
@@ -556,6 +590,117 @@ module kbd_eng_tb;
     cfg_clip = 5'd31;
   endtask
 
+  // Sixteen words, then four rounds of vectors back to back with the LLR
+  // port always ready. The engine must take one vector every 96 cycles.
+  localparam int WORKLOAD_CASES     = 64;
+  localparam int WORKLOAD_ADDRESSES = 16;
+  localparam int VECTOR_CYCLES      = 96;
+
+  task automatic run_workload();
+    int   first;
+    int   last;
+    real  interval;
+    ready_percent = 100;
+    u_qr.set_gap(0);
+    u_vec.set_gap(0);
+
+    // The spine's port registers hold their last word between transfers.
+    // Sign-off takes the power activity from this run, and noise on the
+    // idle data lines added 1.2 mW and 0.24% of drop at the input buffers.
+    u_qr.set_hold_idle(1'b1);
+    u_vec.set_hold_idle(1'b1);
+    load_cases("tests/cases/engine_workload.hex", WORKLOAD_CASES);
+    start_up();
+
+    for (int address = 0; address < WORKLOAD_ADDRESSES; address++) begin
+      send_word(address, case_word(address));
+    end
+    drain();
+    first = vector_count + WORKLOAD_ADDRESSES;
+    for (int c = 0; c < WORKLOAD_CASES; c++) begin
+      send_vector(c, c % WORKLOAD_ADDRESSES);
+    end
+    drain();
+
+    // the first round fills the buffer, so the rate is taken from the rest
+    last     = vector_count - 1;
+    interval = real'(vec_taken_cycle[last] - vec_taken_cycle[first]) / real'(last - first);
+    $display("steady state: %0d vectors in %0d cycles, %0.2f cycles each", last - first,
+             vec_taken_cycle[last] - vec_taken_cycle[first], interval);
+    $display("FIGURE mvectors_per_s %0.2f", 1000.0 / (interval * period_ns));
+    $display("FIGURE steady_start_ns %0.1f", real'(vec_taken_cycle[first]) * period_ns);
+    $display("FIGURE steady_end_ns %0.1f", real'(vec_taken_cycle[last]) * period_ns);
+    if (interval > real'(VECTOR_CYCLES)) begin
+      fail($sformatf("one vector every %0.2f cycles, slower than one every %0d", interval, VECTOR_CYCLES));
+    end
+  endtask
+
+  // Groups of 32 cases share a clip magnitude, which changes only while the
+  // engine is idle. While a group's vectors run, the next group's words go
+  // to addresses that no waiting vector reads, with random gaps on both
+  // ports and the LLR port held off at random, now and then for hundreds
+  // of cycles.
+  localparam int RANDOM_CASES = 256;
+  localparam int GROUP_CASES  = 32;
+
+  task automatic run_random();
+    int groups;
+    int address[RANDOM_CASES];
+    int order[GROUP_CASES];
+    int pool[$];
+    int pick;
+    int swap;
+    groups        = RANDOM_CASES / GROUP_CASES;
+    ready_percent = 40 + draw(50);
+    u_qr.set_gap(draw(40));
+    u_vec.set_gap(draw(40));
+    load_cases($sformatf("tests/cases/engine_random_%0d.hex", seed), RANDOM_CASES);
+    start_up();
+    llr_holds_on = 1'b1;
+
+    // addresses of group g are distinct and equal g modulo 3
+    for (int g = 0; g < groups; g++) begin
+      pool.delete();
+      for (int a = g % 3; a < 512; a += 3) begin
+        pool.push_back(a);
+      end
+      for (int n = 0; n < GROUP_CASES; n++) begin
+        pick = draw(pool.size());
+        address[GROUP_CASES*g+n] = pool[pick];
+        pool.delete(pick);
+      end
+    end
+
+    for (int n = 0; n < GROUP_CASES; n++) begin
+      send_word(address[n], case_word(n));
+    end
+    drain();
+
+    for (int g = 0; g < groups; g++) begin
+      cfg_clip = 5'(case_clip(GROUP_CASES * g));
+      for (int n = 0; n < GROUP_CASES; n++) begin
+        order[n] = GROUP_CASES * g + n;
+      end
+      for (int n = GROUP_CASES - 1; n > 0; n--) begin
+        pick        = draw(n + 1);
+        swap        = order[n];
+        order[n]    = order[pick];
+        order[pick] = swap;
+      end
+      foreach (order[n]) begin
+        send_vector(order[n], address[order[n]]);
+      end
+      if (g + 1 < groups) begin
+        for (int n = GROUP_CASES * (g + 1); n < GROUP_CASES * (g + 2); n++) begin
+          send_word(address[n], case_word(n));
+        end
+      end
+      drain();
+    end
+    llr_holds_on = 1'b0;
+    cfg_clip     = 5'd31;
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -577,18 +722,15 @@ module kbd_eng_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random_state = random_seed(seed, 10);
-    $readmemh("tests/cases/engine_unit.hex", unit_case);
-    if ($isunknown(unit_case[3*CASES-1])) begin
-      fail("tests/cases/engine_unit.hex was not read");
-      finish_run();
-    end
     $display("run %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)
-      "stream":  run_stream();
-      "collide": run_collide();
-      "banks":   run_banks();
-      default:   fail($sformatf("unknown run %s", test_name));
+      "workload": run_workload();
+      "random":   run_random();
+      "stream":   run_stream();
+      "collide":  run_collide();
+      "banks":    run_banks();
+      default:    fail($sformatf("unknown run %s", test_name));
     endcase
     check_quiet();
     finish_run();

@@ -25,6 +25,7 @@ module kbd_tb_stream_driver #(
   int               tags[$];
 
   int          gap_percent   = 0;
+  bit          hold_idle     = 1'b0;
   int          pushed        = 0;
   int          transferred   = 0;
   int          offered       = 0;
@@ -58,6 +59,12 @@ module kbd_tb_stream_driver #(
     gap_percent = percent;
   endfunction
 
+  // Between words the data lines carry noise, unless a run asks them to hold
+  // the last word, as the registers of a sending stage do
+  function automatic void set_hold_idle(bit hold);
+    hold_idle = hold;
+  endfunction
+
   // ==========================================================================
   // Offer and transfer
   // ==========================================================================
@@ -86,7 +93,9 @@ module kbd_tb_stream_driver #(
         offered++;
       end else begin
         valid <= 1'b0;
-        data  <= WIDTH'({(WIDTH + 31) / 32 {random_next(draw)}});
+        if (!hold_idle) begin
+          data <= WIDTH'({(WIDTH + 31) / 32 {random_next(draw)}});
+        end
         tag   <= -1;
       end
     end

@@ -1,5 +1,5 @@
 // ============================================================================
-// kbd_llr_out.sv : LLR port register and skid buffer
+// kbd_llr_out.sv : LLR port register and skid register
 // ============================================================================
 
 module kbd_llr_out
@@ -23,17 +23,15 @@ module kbd_llr_out
 
   logic                  ports_live;
   logic                  send;
-  logic                  main_free;
   logic                  main_load;
   logic                  skid_load;
   logic                  skid_valid;
-  logic                  skid_select;
   logic [LLR_WORD_W-1:0] skid_data;
   logic                  main_clk;
   logic                  skid_clk;
 
   // ==========================================================================
-  // Port register and skid buffer
+  // Port register and skid register
   // ==========================================================================
 
   // own copy of the port release
@@ -41,28 +39,27 @@ module kbd_llr_out
     ports_live <= ports_live_next;
   end
 
-  // The gather holds a credit for each entry, so an arriving word always
-  // finds room.
+  // llr_ready arrives late in the cycle, so it feeds only the D inputs of
+  // llr_valid, out_free and llr_sent. The port register reloads only while
+  // llr_valid is low, which keeps llr_ready off both clock-gate enables.
   assign send      = llr_valid & llr_ready;
-  assign main_free = ~llr_valid | send;
-  assign main_load = main_free & (skid_valid | in_valid);
-  assign skid_load = in_valid & (skid_valid | ~main_free);
+  assign main_load = ~llr_valid & (skid_valid | in_valid);
+  assign skid_load = in_valid & (llr_valid | skid_valid);
 
-  // out_free and llr_sent are equal flops, because the gather and the status
-  // unit that read them stand far apart.
+  // The gather holds a credit for each register, so an arriving word always
+  // finds room. out_free and llr_sent are equal flops, because the gather
+  // and the status unit that read them stand far apart.
   always_ff @(posedge clk) begin
     if (!ports_live) begin
-      llr_valid   <= 1'b0;
-      skid_valid  <= 1'b0;
-      skid_select <= 1'b0;
-      out_free    <= 1'b0;
-      llr_sent    <= 1'b0;
+      llr_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+      out_free   <= 1'b0;
+      llr_sent   <= 1'b0;
     end else begin
-      llr_valid   <= ~main_free | skid_valid | in_valid;
-      skid_valid  <= skid_load | (skid_valid & ~main_free);
-      skid_select <= skid_load | (skid_valid & ~main_free);
-      out_free    <= send;
-      llr_sent    <= send;
+      llr_valid  <= main_load | (llr_valid & ~llr_ready);
+      skid_valid <= skid_load | (skid_valid & llr_valid);
+      out_free   <= send;
+      llr_sent   <= send;
     end
   end
 
@@ -80,10 +77,8 @@ module kbd_llr_out
     .gclk      (skid_clk)
   );
 
-  // A copy of the skid flag drives the wide select, to keep its load off
-  // the paths from llr_ready.
   always_ff @(posedge main_clk) begin
-    llr_data <= skid_select ? skid_data : in_data;
+    llr_data <= skid_valid ? skid_data : in_data;
   end
 
   always_ff @(posedge skid_clk) begin

@@ -485,6 +485,27 @@ module kbd_top_unit_tb;
   end
 
   // ==========================================================================
+  // Spacing of words into the LLR output stage
+  // ==========================================================================
+
+  // The gather keeps one grant outstanding, so words reach the output stage
+  // at least four cycles apart, which the stage's two registers rely on.
+  int llr_gap;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      llr_gap <= 4;
+    end else if (dut.u_llr_out.in_valid) begin
+      if (llr_gap < 4) begin
+        $error("LLR words into the output stage %0d cycles apart", llr_gap);
+      end
+      llr_gap <= 1;
+    end else if (llr_gap < 4) begin
+      llr_gap <= llr_gap + 1;
+    end
+  end
+
+  // ==========================================================================
   // Control outputs known once reset has acted
   // ==========================================================================
 
