@@ -43,6 +43,9 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -max_skew 25
 
+# Branch buffers apart on the rails, at the M5 strap pitch of pdn.tcl
+spread_tree_buffers 5.4 2.7
+
 set index 0
 foreach pin $sram_clocks {
     set macro [$pin getInst]

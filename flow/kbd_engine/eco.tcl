@@ -14,9 +14,19 @@ set_routing_layers -signal M2-M5 -clock M4-M5
 # Timing before repair
 # ============================================================================
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick when they are read. Picked on the estimated
+# clock wires, it stood 20 ps later than sign-off's pick on the extraction,
+# and the input paths read that much worse. The constraints are therefore
+# read again once the extraction is in, and the extraction once more after
+# them.
 proc time_extracted {} {
     extract_parasitics -ext_model_file $::rcx_rules -allow_connection_faults
     write_spef $::build_dir/eco.spef
+    read_spef -corner slow $::build_dir/eco.spef
+    read_spef -corner fast $::build_dir/eco.spef
+    read_constraints
+    set_propagated_clock [all_clocks]
     read_spef -corner slow $::build_dir/eco.spef
     read_spef -corner fast $::build_dir/eco.spef
 }

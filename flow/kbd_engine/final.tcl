@@ -30,6 +30,12 @@ extract_parasitics -ext_model_file $rcx_rules -allow_connection_faults
 write_spef $build_dir/final.spef
 
 # Timing sees the extraction only once it is read back, at both corners.
+# The constraints are read again on it, so that the port budgets count from
+# the register that sign-off picks.
+read_spef -corner slow $build_dir/final.spef
+read_spef -corner fast $build_dir/final.spef
+read_constraints
+set_propagated_clock [all_clocks]
 read_spef -corner slow $build_dir/final.spef
 read_spef -corner fast $build_dir/final.spef
 report_stage final

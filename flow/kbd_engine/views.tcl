@@ -30,6 +30,14 @@ read_sdc $view_sdc
 source $layer_rc_tcl
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
+run_hook kbd_engine/views_setup
+
+# Mean clock arrival over the registers, which the top balances against
+set arrivals [lmap pin [all_registers -edge_triggered -clock_pins] {get_property $pin arrival_max_rise}]
+set arrival_file [open $views_dir/${level}_$corner.arrival w]
+puts $arrival_file [format "mean_register_arrival_ps %.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts $arrival_file [format "registers %d" [llength $arrivals]]
+close $arrival_file
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $views_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
