@@ -135,11 +135,21 @@ if {$mode eq "func"} {
 set_input_delay {*}$fabric -max $fabric_test [get_ports hresetn]
 set_input_delay {*}$fabric -min 0            [get_ports hresetn]
 
-# rst_n is asserted asynchronously into the core reset synchronizer, so its
-# path is bounded to one core period rather than timed against a clock
-set_max_delay 709 -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer takes care of release, so rst_n has no hold check
-set_false_path -hold -from [get_ports rst_n]
+if {$mode eq "func"} {
+    # rst_n is asserted asynchronously into the core reset synchronizer, so
+    # its path is bounded to one core period rather than timed against a clock
+    set_max_delay 709 -ignore_clock_latency -from [get_ports rst_n]
+    # The synchronizer takes care of release, so rst_n has no hold check
+    set_false_path -hold -from [get_ports rst_n]
+} else {
+    # test_mode bypasses the synchronizer in shift, where the tester drives
+    # rst_n like its other inputs
+    set_input_delay {*}$core -max [expr {0.3 * $clk_period}] [get_ports rst_n]
+    set_input_delay {*}$core -min 0                          [get_ports rst_n]
+    # Nothing reads the bypassed synchronizer in shift, so the removal check
+    # at its clear pins is cut
+    set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_core_rst_sync.sync_stage*}]
+}
 
 # ============================================================================
 # Scan ports
@@ -170,11 +180,11 @@ set_input_delay  {*}$fabric -min 0            $fabric_scan_in
 set_output_delay {*}$fabric -max $fabric_test $fabric_scan_out
 set_output_delay {*}$fabric -min 0            $fabric_scan_out
 
-# scan_en reaches the scan flip-flops and clock gates of both domains
-set_input_delay {*}$core   -max $core_test   [get_ports {scan_en test_mode}]
-set_input_delay {*}$core   -min 0            [get_ports {scan_en test_mode}]
-set_input_delay {*}$fabric -max $fabric_test -add_delay [get_ports scan_en]
-set_input_delay {*}$fabric -min 0            -add_delay [get_ports scan_en]
+# scan_en reaches the scan flip-flops and clock gates of both domains, but is
+# timed against clk alone. A second reference at the fabric tree's arrival
+# gave every core flop a hold check from a launch that no tester edge makes.
+set_input_delay {*}$core -max $core_test [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -min 0          [get_ports {scan_en test_mode}]
 
 if {$mode eq "func" && !$scan_free} {
     # Scan data moves only while scan_en is high, which functional mode holds
@@ -197,8 +207,9 @@ if {$scan_free} {
     # slew alone missed shift by 5.5 ns.
     set_max_delay 3000 -from [get_ports scan_en]
     # Layout flow only. test_mode is left open as well, so that the path of
-    # rst_n through the synchronizers' bypass, which shift bounds to 709 ps,
-    # is timed and repaired. test_mode itself is static in either mode.
+    # rst_n through the synchronizers' bypass is timed and repaired, here
+    # against the func bound of 709 ps, which is tighter than shift's own
+    # budget. test_mode itself is static in either mode.
     set_max_delay 3000 -from [get_ports test_mode]
     # Layout flow only. The scan ports meet their setup in shift, so func
     # keeps only their hold checks for repair.
@@ -207,6 +218,10 @@ if {$scan_free} {
     set_false_path -setup -to [get_ports {scan_out[*]}]
     # Layout flow only, as above
     set_false_path -setup -to [get_pins {u_eng_*/scan_in[*]}]
+    # Layout flow only. The func periods have no common multiple, so hold
+    # from the test inputs, timed against clk, into the hclk flops is cut
+    # here. Shift times it with both clocks at one period.
+    set_false_path -hold -from [get_ports {scan_en test_mode}] -to [get_clocks hclk]
 }
 
 # ============================================================================
@@ -216,15 +231,16 @@ if {$scan_free} {
 # The clocks are asynchronous and configuration and status cross only through
 # the request and acknowledge handshakes. Each path between registers is
 # bounded to one core period so that a handshake word settles within one
-# receiving cycle. The bound names the registers, because scan_en, which is
-# timed against both clocks, would otherwise get it in shift too.
+# receiving cycle. The bound names the registers, because scan_en, which
+# reaches the registers of both clocks, would otherwise get it in shift too.
 set_max_delay 709 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock hclk]
-# Hold between unrelated edges has no meaning for the handshake
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+# Hold between unrelated edges has no meaning for the handshake. The cut
+# names the registers too, so that scan_en keeps its hold checks in shift.
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock hclk]
 # Same bound from the fabric side to the core
 set_max_delay 709 -ignore_clock_latency -from [all_registers -clock hclk] -to [all_registers -clock clk]
-# Hold between unrelated edges has no meaning for the handshake
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+# Hold between unrelated edges has no meaning for the handshake, as above
+set_false_path -hold -from [all_registers -clock hclk] -to [all_registers -clock clk]
 
 # ============================================================================
 # Derates

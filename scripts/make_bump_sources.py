@@ -11,7 +11,6 @@ BUMP_PITCH = 50.0
 PAD_SIZE = 16.0
 FIRST_BUMP = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 ALONG_OFFSETS = (-6.0, 0.0, 6.0)
-ACROSS_OFFSETS = (-2.0, 0.0, 2.0)
 
 
 def read_def(path):
@@ -52,6 +51,8 @@ def main():
     parser = argparse.ArgumentParser(description="bump feed points on the M9 straps under each pad")
     parser.add_argument("--def", dest="def_path", default="build/kbd_top/pdn.def")
     parser.add_argument("--out", default="signoff/kbd_top_bumps.toml")
+    parser.add_argument("--vsrc", nargs=2, metavar=("NET", "FILE"),
+                        help="also write the net's points as a source file for the flow's own estimate")
     args = parser.parse_args()
 
     outline, straps = read_def(args.def_path)
@@ -64,8 +65,8 @@ def main():
         "# " + "-" * 76,
         "",
         "# Generated from the pdn stage's DEF by scripts/make_bump_sources.py. Each",
-        f"# bump of a rail stands every {BUMP_PITCH:g} um and feeds the widened M9 strap under",
-        f"# its {PAD_SIZE:g} um pad at {len(ALONG_OFFSETS) * len(ACROSS_OFFSETS)} points.",
+        f"# bump of a rail stands every {BUMP_PITCH:g} um and feeds every M9 strap of its rail",
+        f"# that lies wholly under its {PAD_SIZE:g} um pad, at {len(ALONG_OFFSETS)} points along each strap.",
         "",
         "[power]",
     ]
@@ -80,13 +81,12 @@ def main():
                 corners = [(x + dx, y + dy) for dx in (-half_pad, half_pad) for dy in (-half_pad, half_pad)]
                 if all(inside(outline, cx, cy) for cx, cy in corners):
                     under = [strap for strap in straps[net]
-                             if strap[0] <= x <= strap[1] and strap[2] <= y - half_pad and y + half_pad <= strap[3]]
+                             if x - half_pad <= strap[0] and strap[1] <= x + half_pad
+                             and strap[2] <= y - half_pad and y + half_pad <= strap[3]]
+                    for x0, x1, _, _ in sorted(under):
+                        for along in ALONG_OFFSETS:
+                            points.append(f'["M9", {(x0 + x1) / 2:.3f}, {y + along:.3f}]')
                     if under:
-                        x0, x1 = under[0][0], under[0][1]
-                        for across in ACROSS_OFFSETS:
-                            for along in ALONG_OFFSETS:
-                                px = min(max(x + across, x0 + 0.1), x1 - 0.1)
-                                points.append(f'["M9", {px:.3f}, {y + along:.3f}]')
                         bumps += 1
                 y += BUMP_PITCH
             x += BUMP_PITCH
@@ -94,6 +94,12 @@ def main():
             print(f"make_bump_sources: no {net} bump lands on an M9 strap of {args.def_path}")
             return 1
         counts[net] = bumps
+        if args.vsrc and args.vsrc[0] == net:
+            volts = 0.7 if net == "VDD" else 0.0
+            with open(args.vsrc[1], "w") as handle:
+                for point in points:
+                    _, px, py = point.strip("[]").split(", ")
+                    handle.write(f"{px}, {py}, 2.0, {volts}\n")
         lines.append(f"sources.{net} = [")
         lines += [f"    {point}," for point in points]
         lines.append("]")

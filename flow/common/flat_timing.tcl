@@ -70,6 +70,40 @@ foreach engine $engines {
 }
 
 # ============================================================================
+# Worst paths through each port group of each engine
+# ============================================================================
+
+# A group is one bus or single port of the engine. Groups with no timed path
+# through them, such as clk or the scan inputs in func, are written as n/a.
+proc worst_through {pins delay} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -through $pins -group_path_count 1] {
+        set slack [expr {[$path slack] * 1e12}]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [expr {$worst eq "" ? "n/a" : [format %.1f $worst]}]
+}
+
+set group_report [open $out_dir/group_slack.rpt w]
+puts $group_report [format "%-8s %-16s %-6s %5s %9s %9s" engine group dir pins setup_ps hold_ps]
+foreach engine $engines {
+    set groups {}
+    foreach pin [get_pins $engine/*] {
+        set port [regsub {^.*/} [get_full_name $pin] ""]
+        dict lappend groups [regsub {\[\d+\]$} $port ""] $pin
+    }
+    foreach group [lsort [dict keys $groups]] {
+        set pins [dict get $groups $group]
+        set direction [get_property [lindex $pins 0] direction]
+        puts $group_report [format "%-8s %-16s %-6s %5d %9s %9s" $engine $group $direction [llength $pins] \
+            [worst_through $pins max] [worst_through $pins min]]
+    }
+}
+close $group_report
+
+# ============================================================================
 # Clock arrival at the port registers of both levels
 # ============================================================================
 

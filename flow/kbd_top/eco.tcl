@@ -29,16 +29,169 @@ time_extracted
 report_stage eco_before
 report_engine_clocks eco_before
 
-# ============================================================================
-# Repair
-# ============================================================================
-
 # Setup and hold are repaired on extracted parasitics and the touched nets
 # routed again. Sign-off read the top's hold 15 ps worse than the flow's
 # estimate on the receive port paths, so the hold margin is 15 ps.
 set eco_setup_margin 3
 set eco_hold_margin  15
+
+# ============================================================================
+# Hold buffers with hold to spare
+# ============================================================================
+
+# Hold repair before extraction left four to six buffers on many ch_data and
+# llr_data port paths, whose hold then met by 33 to 50 ps at FF while setup
+# kept 3 to 13 ps at SS (run T34), and sign-off read ch_data[18] at 0.1 ps.
+# On each end with little setup, hold buffers come off as far as the hold
+# margin allows, counting 17 ps of FF delay for each.
+set trim_setup 30.0
+set trim_fast  17.0
+set trim_names {}
+set trim_loads {}
+foreach path [find_timing_paths -path_delay max -slack_max $trim_setup -group_path_count 400 -endpoint_path_count 1] {
+    set end   [get_property $path endpoint]
+    set spare [expr {[get_property $end slack_min] - $eco_hold_margin}]
+    set count [expr {int(floor($spare / $trim_fast))}]
+    if {$count <= 0} continue
+    set buffers {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input"} continue
+        set inst [get_property $pin instance]
+        if {$inst eq "" || ![string match hold* [get_full_name $inst]]} continue
+        if {[get_full_name $inst] ni $buffers && [get_full_name $inst] ni $trim_names} {
+            lappend buffers [get_full_name $inst]
+        }
+    }
+    foreach name [lrange $buffers 0 [expr {$count - 1}]] {
+        lappend trim_names $name
+        foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                foreach load [[$iterm getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend trim_loads [list [[$load getInst] getName] [[$load getMTerm] getName]]
+                    }
+                }
+            }
+        }
+    }
+}
+puts "eco: [llength $trim_names] hold buffers off ends with hold to spare"
+if {[llength $trim_names]} {
+    global_route -start_incremental
+    remove_buffers {*}$trim_names
+    # Each merged net keeps a wire that ended at a removed buffer
+    foreach load $trim_loads {
+        lassign $load inst_name pin_name
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -droute_time_limit 900 -verbose 0
+    time_extracted
+    report_stage eco_trimmed
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+
 run_hook kbd_top/eco_repair
+
+# ============================================================================
+# Hold buffers of ends short of setup in SLVT
+# ============================================================================
+
+# An input port's hold and setup are both timed from a reference register's
+# clock pin, with no common-path credit, so the 5% derates open a window of
+# about 87 ps at SS and 60 ps at FF on a 700 ps tree. On llr_ready, whose
+# budget leaves 319 ps inside, the RVT hold buffers that fill that window
+# cost 2.1 ps of SS setup for each ps of FF hold, and four of them left
+# llr_sent at -15.4 ps setup with +15.0 ps hold (run T35). The SLVT twin
+# has the same footprint and pins and costs about 1.7, so on each end with
+# less than trim_setup of setup, the hold buffers swap to SLVT in place;
+# the mend below then adds what hold still lacks.
+set slvt_swapped 0
+foreach path [find_timing_paths -path_delay max -slack_max $trim_setup -group_path_count 400 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input"} continue
+        set inst_name [get_full_name [get_property $pin instance]]
+        if {![string match hold* $inst_name]} continue
+        set inst   [[ord::get_db_block] findInst $inst_name]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_[RL]$} $master -> function]} continue
+        set twin [[ord::get_db] findMaster ${function}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} continue
+        $inst swapMaster $twin
+        incr slvt_swapped
+    }
+}
+puts "eco: $slvt_swapped hold buffers swapped to SLVT on ends short of setup"
+
+# ============================================================================
+# Hold ends that repair left
+# ============================================================================
+
+# Repair stopped short of the hold margin on llr_ready's flip-flops in run
+# T33 (-8.1 ps at FF) with 25 to 52 ps of setup to spare at SS. Each such
+# end gets buffers ahead of its D pin, as many as its setup slack pays for.
+# They are SLVT for the ratio above (the library gives BUFx2 11.0 ps at FF
+# and 17.9 ps at SS, at a 10 ps slew and 1.4 fF).
+time_extracted
+set mend_master BUFx2_ASAP7_75t_SL
+set mend_fast   10.0
+set mend_slow   20.0
+set mend_buffers {}
+set unchanged {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set unchanged [$inst getName] 1
+}
+global_route -start_incremental
+foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 100 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} continue
+    set hold  [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    set count [expr {min(int(ceil(($eco_hold_margin - $hold) / $mend_fast)),
+                         int(floor(($setup - $eco_setup_margin) / $mend_slow)))}]
+    if {$count > 0} {
+        # The net loses its D pin, so its routed wire must go
+        set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        lappend mend_buffers [get_full_name [insert_buffer -buffer_cell $mend_master -load_pins [get_full_name $pin] \
+            -buffer_name hold_mend -net_name hold_mend]]
+    }
+    puts [format "eco: %s hold %.1f ps, setup %.1f ps, %d buffers" [get_full_name $pin] $hold $setup [expr {max($count, 0)}]]
+}
+puts "eco: [llength $mend_buffers] buffers on hold ends"
+
+# Sign-off read three pins of the QR unit's scan and repair nets at 325.6
+# ps of slew against 320 ps at SS, where the flow's own limit is the same
+# 320 ps (run T36). Slew is repaired once more with a 10% margin.
+repair_design -slew_margin 10 -cap_margin 10
+
+# Only the cells added here move while they legalize
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $unchanged [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
 
 # ============================================================================
 # Router results

@@ -53,23 +53,23 @@ set tie_width  0.288
 set tie_offset [expr {fmod($engine_bottom, $tie_period) + 1.08}]
 add_pdn_stripe -grid core -layer M6 -width $tie_width -pitch $tie_period -offset $tie_offset -starts_with POWER
 
-# Distribution layers
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6   -pitch 21.6 -offset 4.6
+# M7 carries current only from the M8 straps down to the ties. A strap of
+# each rail every 2.7 um keeps every engine M5 strap within 1.35 um of an
+# M7 crossing, in both columns.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 2.7 -offset 0.675
 
-# M9 under the bump columns. Each rail has a bump every 50 um, VDD in the
-# columns at x = 25 + 50i and VSS at x = 50 + 50i, so the straps under the
-# columns are widened to 6 um to take a pad's current across its width.
-# Narrow straps lie halfway between them.
-set bump_pitch     50.0
-set bump_width     6.0
-set narrow_width   1.6
-add_pdn_stripe -grid core -layer M9 -width $bump_width -pitch $bump_pitch \
-    -spacing [expr {$bump_pitch / 2 - $bump_width}] \
-    -offset [expr {$bump_pitch / 2}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $narrow_width -pitch $bump_pitch \
-    -spacing [expr {$bump_pitch / 2 - $narrow_width}] \
-    -offset [expr {3 * $bump_pitch / 4}] -starts_with GROUND
+# One M8 strap lies over every M6 tie, on the same centre line, so that the
+# current reaches each tie through a via stack and not along M7. The width
+# leaves M8's 1 um spacing to the other rail's strap 2.16 um away.
+add_pdn_stripe -grid core -layer M8 -width 1.08 -pitch $tie_period -offset $tie_offset -starts_with POWER
+
+# M9 straps of at most 2 um, eight a rail every 50 um. VDD straps are
+# centred under the VDD bump columns at x = 25 + 50i, and VSS straps lie
+# 3.125 um to either side of the VSS columns at x = 50 + 50i.
+set bump_pitch  50.0
+set m9_pitch    [expr {$bump_pitch / 8}]
+add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch $m9_pitch \
+    -offset [expr {$bump_pitch / 2 - 3 * $m9_pitch}] -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -62,28 +62,16 @@ proc read_engine_corners {} {
     }
 }
 
-# Clock delay inside the engine at a given slew on its clk pin, from the
-# min_clock_tree_path or max_clock_tree_path arc of the view. Times in ps.
-proc engine_insertion {corner kind slew} {
-    set file [open $::engine_views/${::engine_master}_$corner.lib]
+# Mean clock arrival over the engine's registers, from its clk pin, as the
+# engine's views session measured it on the routed engine. Times in ps.
+proc engine_mean_insertion {corner} {
+    set file [open $::engine_views/${::engine_master}_$corner.arrival]
     set text [read $file]
     close $file
-    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}]
-    if {![regexp $pattern $text -> template values]} {
-        error "engine_insertion: no $kind clock tree path in the $corner view"
+    if {![regexp {mean_register_arrival_ps\s+([0-9.]+)} $text -> value]} {
+        error "engine_mean_insertion: no mean register arrival in the $corner view"
     }
-    set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]+)"\)}]
-    regexp $pattern $text -> slews
-    set slews  [split $slews ,]
-    set values [split $values ,]
-    set last   [expr {[llength $slews] - 1}]
-    for {set index 0} {$index < $last} {incr index} {
-        if {$slew <= [lindex $slews [expr {$index + 1}]]} break
-    }
-    set index [expr {min($index, $last - 1)}]
-    lassign [lrange $slews  $index [expr {$index + 1}]] slew0 slew1
-    lassign [lrange $values $index [expr {$index + 1}]] value0 value1
-    return [expr {$value0 + ($value1 - $value0) * ($slew - $slew0) / ($slew1 - $slew0)}]
+    return $value
 }
 
 # ============================================================================
@@ -111,7 +99,7 @@ proc engine_port_registers {} {
 }
 
 # Late arrival at the slow corner and early arrival at the fast one, at each
-# engine's registers (clk pin plus the view's insertion) and at the top's
+# engine's registers (clk pin plus the engine's mean register arrival) and at the top's
 # registers that talk to the engines, grouped by unit
 proc report_engine_clocks {name} {
     set file [open $::report_dir/$name.engine_clocks.rpt w]
@@ -121,8 +109,8 @@ proc report_engine_clocks {name} {
     set early_all {}
     foreach inst [get_cells -filter "ref_name == $::engine_master" *] {
         set pin   [get_pins -of_objects $inst -filter "is_clock == 1"]
-        set late  [expr {[get_property $pin arrival_max_rise] + [engine_insertion slow max [get_property $pin slew_max_rise]]}]
-        set early [expr {[get_property $pin arrival_min_rise] + [engine_insertion fast min [get_property $pin slew_min_rise]]}]
+        set late  [expr {[get_property $pin arrival_max_rise] + [engine_mean_insertion slow]}]
+        set early [expr {[get_property $pin arrival_min_rise] + [engine_mean_insertion fast]}]
         lappend late_all $late
         lappend early_all $early
         puts $file [format "%-24s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" [get_full_name $inst] 1 $late $late $late $early $early]
