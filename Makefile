@@ -15,12 +15,18 @@ include tools/flow.mk
 -include $(FLOW_DIR)/$(LEVEL)/config.mk
 
 .PHONY: ci ci-bench ci-engine ci-top all synth floorplan pdn place cts route eco final views gds \
-        sram-views checks early equiv flat handoff picture signoff clean-level help
+        sram-views checks early equiv flat budgets mode-sdc parasitics handoff notch picture ir-estimate \
+        exceptions signoff signoff-level clean-level help
 .DEFAULT_GOAL := help
 
 help:
 	@echo "make synth|floorplan|pdn|place|cts|route|final|views|gds LEVEL=kbd_engine|kbd_top"
-	@echo "make checks|early|equiv|flat|handoff|signoff LEVEL=kbd_engine|kbd_top"
+	@echo "make checks|early|equiv|flat|handoff|picture|signoff-level LEVEL=kbd_engine|kbd_top"
+	@echo "make notch|ir-estimate LEVEL=kbd_top"
+	@echo "make budgets RUN=NAME ENGINE_RUN=NAME, after make flat"
+	@echo "make handoff LEVEL=kbd_top RUN=NAME ENGINE_RUN=NAME"
+	@echo "make exceptions"
+	@echo "make signoff (both levels, with the project's own checks)"
 
 # ============================================================================
 # Sources per level
@@ -45,6 +51,7 @@ FLOW_COMMON  := $(addprefix $(FLOW_DIR)/common/,platform.tcl procs.tcl scan.tcl 
 
 # Procedures that a level's stage scripts share
 FLOW_LEVEL_kbd_engine := $(FLOW_DIR)/kbd_engine/fences.tcl
+FLOW_LEVEL_kbd_top    := $(addprefix $(FLOW_DIR)/kbd_top/,setup.tcl regions.tcl scan_chains.tcl)
 FLOW_LEVEL   := $(FLOW_LEVEL_$(LEVEL))
 HOOK_FILES   := $(sort $(wildcard $(PNR_HOOKS)/*.tcl)) $(sort $(wildcard $(PNR_HOOKS)/$(LEVEL)/*.tcl))
 
@@ -62,7 +69,8 @@ export PNR_HOOKS
 # A stage runs only when the hash of its input files' contents and of its
 # command differs from the one kept beside its outputs, or an output is
 # missing. Dates and paths play no part, so an unchanged netlist stops the
-# chain and a copied build folder stays current.
+# chain and a copied build folder stays current. The commit that ran a stage
+# is kept beside it for the hand-off manifest.
 define run_stage
 	@mkdir -p $(BUILD_DIR)/logs
 	@$(TOOL_CHECK) || { echo "$(1): tool versions differ from tools/flow.mk"; exit 1; }
@@ -76,6 +84,7 @@ define run_stage
 	   echo "$(LEVEL) $(1): running, log in $(BUILD_DIR)/logs/$(1).log"; \
 	   if $(4) > $(BUILD_DIR)/logs/$(1).log 2>&1; then \
 	     echo $$key > $$stamp; \
+	     git describe --always --dirty --abbrev=7 > $(BUILD_DIR)/$(1).commit 2>/dev/null || true; \
 	     echo "$(LEVEL) $(1): done in $$(( $$(date +%s) - start )) s"; \
 	   else \
 	     tail -n 30 $(BUILD_DIR)/logs/$(1).log; echo "$(LEVEL) $(1): failed"; exit 1; \
@@ -127,29 +136,101 @@ eco: route
 final: $(ROUTED)
 	$(call layout_stage,final,$(ROUTED))
 
-# One session a corner for the block's timing views
+# One session a corner for the block's timing views. The top reads the
+# engine's view of the same corner.
+VIEW_INPUTS_kbd_top := $(FLOW_DIR)/kbd_top/setup.tcl $(FLOW_DIR)/kbd_top/abstract.tcl $(ENGINE_VIEWS)
+VIEW_INPUTS         := $(VIEW_INPUTS_$(LEVEL))
+VIEW_OUTPUTS_kbd_engine = $(BUILD_DIR)/views/$(LEVEL)_$(1).arrival
+
 define view_stage
-	$(call run_stage,views_$(1),$(FLOW_DIR)/$(LEVEL)/views.tcl $(FLOW_COMMON) $(SDC_FILE) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef,\
-	  $(BUILD_DIR)/views/$(LEVEL)_$(1).lib,\
+	$(call run_stage,views_$(1),$(FLOW_DIR)/$(LEVEL)/views.tcl $(FLOW_COMMON) $(HOOK_FILES) $(SDC_FILE) \
+	  $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(VIEW_INPUTS),\
+	  $(BUILD_DIR)/views/$(LEVEL)_$(1).lib $(VIEW_OUTPUTS_$(LEVEL)),\
 	  VIEW_CORNER=$(1) $(PNR_CMD) $(FLOW_DIR)/$(LEVEL)/views.tcl)
 endef
+
+# $(call mode_view_stage,CORNER,MODE) for the views of a mode besides func
+define mode_view_stage
+	$(call run_stage,views_$(2)_$(1),$(FLOW_DIR)/$(LEVEL)/views.tcl $(FLOW_COMMON) $(SDC_FILE) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(VIEW_INPUTS),\
+	  $(BUILD_DIR)/views/$(LEVEL)_$(2)_$(1).lib,\
+	  VIEW_CORNER=$(1) VIEW_MODE=$(2) $(PNR_CMD) $(FLOW_DIR)/$(LEVEL)/views.tcl)
+endef
+
+# The top's scan ports are false paths in func, so shift gets views too.
+VIEW_MODES_kbd_top := shift
+VIEW_MODES         := $(VIEW_MODES_$(LEVEL))
 
 views: final
 	$(call view_stage,slow)
 	$(call view_stage,typical)
 	$(call view_stage,fast)
+ifneq ($(VIEW_MODES),)
+	$(call mode_view_stage,slow,shift)
+	$(call mode_view_stage,typical,shift)
+	$(call mode_view_stage,fast,shift)
+endif
 
-# Hand-off set of a hardened level: abstract, timing views by corner,
-# netlist, parasitics, constraints and GDS in one folder
+# Constraints of each sign-off mode, written out as a session reads them
+MODE_SDC_DIR  := $(BUILD_DIR)/modes
+BLOCK_LIBS_kbd_top := build/kbd_engine/views/kbd_engine_slow.lib
+BLOCK_LIBS    := $(BLOCK_LIBS_$(LEVEL))
+
+define mode_sdc_stage
+	$(call run_stage,sdc_$(1),$(FLOW_DIR)/common/mode_sdc.tcl $(FLOW_COMMON) $(SDC_FILE) $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(BLOCK_LIBS),\
+	  $(MODE_SDC_DIR)/$(LEVEL).$(1).sdc,\
+	  SIGNOFF_MODE=$(1) MODE_SDC=$(MODE_SDC_DIR)/$(LEVEL).$(1).sdc BLOCK_LIBS="$(BLOCK_LIBS)" $(PNR_CMD) $(FLOW_DIR)/common/mode_sdc.tcl)
+endef
+
+mode-sdc: final
+	$(call mode_sdc_stage,func)
+	$(call mode_sdc_stage,shift)
+
+# Parasitics of each corner as sign-off extracts them. A whole sign-off run
+# on the same DEF serves, or else its parasitics group runs alone.
+SIGNOFF_DIRS = build/$(1)/signoff build/$(1)/so_parasitics
+
+parasitics:
+	$(call run_stage,so_parasitics,$(wildcard signoff/$(LEVEL)*.toml) $(BUILD_DIR)/final.def,\
+	  $(BUILD_DIR)/so_parasitics/parasitics/SS.spef $(BUILD_DIR)/so_parasitics/parasitics/TT.spef \
+	  $(BUILD_DIR)/so_parasitics/parasitics/FF.spef,\
+	  signoff run signoff/$(LEVEL).toml -j $(THREADS) --only parasitics --out $(BUILD_DIR)/so_parasitics)
+
+# Hand-off set of a hardened level from its routed and repaired database:
+# GDS, abstract, timing views, netlist, parasitics and constraints, with a
+# manifest. RUN and ENGINE_RUN name the runs in the manifest. The top's set
+# also holds the engine's parasitics and the flat-timed netlist of both.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+RUN         ?=
+ENGINE_RUN  ?=
+HANDOFF_LEVELS_kbd_engine := kbd_engine
+HANDOFF_LEVELS_kbd_top    := kbd_top kbd_engine
+HANDOFF_ARGS_kbd_top := --engine-build build/kbd_engine --engine-signoff $(call SIGNOFF_DIRS,kbd_engine) \
+	--engine-run '$(ENGINE_RUN)' --view-modes $(VIEW_MODES)
 
-handoff: views gds
-	@mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_*.lib $(HANDOFF_DIR)/
-	cp $(BUILD_DIR)/final.v $(HANDOFF_DIR)/$(LEVEL).v
-	cp $(BUILD_DIR)/final.spef $(HANDOFF_DIR)/$(LEVEL).spef
-	cp $(SDC_FILE) $(BUILD_DIR)/$(LEVEL).gds $(HANDOFF_DIR)/
-	@ls $(HANDOFF_DIR)
+# The top's slow views must give no clock pin a minimum period over its
+# period, and every port an arc in func or shift. The notch must stay empty
+# in the layout and open in the abstract.
+HANDOFF_CHECK_kbd_top = python3 scripts/check_timing_views.py --config signoff/kbd_top.toml \
+	--view $(BUILD_DIR)/views/kbd_top_slow.lib $(MODE_SDC_DIR)/kbd_top.func.sdc \
+	--view $(BUILD_DIR)/views/kbd_top_shift_slow.lib $(MODE_SDC_DIR)/kbd_top.shift.sdc \
+	&& $(NOTCH_CHECK) --lef $(BUILD_DIR)/views/kbd_top.lef
+
+# Notch keep-out of the routed top, with the engines merged into its GDS
+NOTCH_CHECK = python3 scripts/check_notch.py --def $(BUILD_DIR)/final.def --gds $(BUILD_DIR)/kbd_top.gds
+
+notch:
+	$(NOTCH_CHECK)
+
+handoff: views gds mode-sdc
+	@for level in $(HANDOFF_LEVELS_$(LEVEL)); do \
+	  python3 scripts/handoff.py --level $$level --build build/$$level --spef-ready \
+	    --signoff build/$$level/signoff build/$$level/so_parasitics \
+	    || $(LEVEL_MAKE) parasitics LEVEL=$$level THREADS=$(THREADS) || exit 1; \
+	done
+	$(HANDOFF_CHECK_$(LEVEL))
+	python3 scripts/handoff.py --level $(LEVEL) --build $(BUILD_DIR) --out $(HANDOFF_DIR) \
+	  --config signoff/$(LEVEL).toml --sdc $(SDC_FILE) --mode-sdc-dir $(MODE_SDC_DIR) \
+	  --signoff $(call SIGNOFF_DIRS,$(LEVEL)) --run '$(RUN)' $(HANDOFF_ARGS_$(LEVEL))
 
 # The top takes the engine's abstract and GDS into its own
 GDS_LEFS_kbd_top := build/kbd_engine/views/kbd_engine.lef
@@ -207,18 +288,108 @@ flat:
 	  grep '^FLAT' $(FLAT_DIR)/$${mode}_$$corner/summary.txt | head -n 1; \
 	done; done
 
+# Engine budgets, pin order and flat slack by port group, for the documents.
+# RUN and ENGINE_RUN name the top and engine runs in the text.
+budgets:
+	python3 scripts/engine_budgets.py --flat $(FLAT_DIR) --top-run '$(RUN)' --engine-run '$(ENGINE_RUN)'
+
+# Endpoints that each timing exception of the top covers, per sign-off mode,
+# on the routed netlist with the engine's slow view
+EXCEPTIONS_DIR ?= build/kbd_top/exceptions
+
+exceptions:
+	@mkdir -p $(EXCEPTIONS_DIR)
+	@for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode COVER_NETLIST=build/kbd_top/final.v \
+	  COVER_ENGINE_LIB=build/kbd_engine/views/kbd_engine_slow.lib \
+	  COVER_OUT=$(EXCEPTIONS_DIR)/$$mode SDC_FILE=constraints/kbd_top.sdc \
+	  sta -no_splash -exit scripts/exception_cover.tcl > $(EXCEPTIONS_DIR)/$$mode.log 2>&1 \
+	    || { grep -v '^Warning' $(EXCEPTIONS_DIR)/$$mode.log | tail -n 20; exit 1; }; \
+	  grep -v '^Warning' $(EXCEPTIONS_DIR)/$$mode.log | grep -E 'line|exceptions,'; \
+	done
+
 # Layout picture of a level's final DEF, scaled down for the documents
 PICTURE_WIDTH_kbd_engine := 800
 PICTURE_WIDTH_kbd_top    := 900
 
-picture:
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_LEFS='$(GDS_LEFS)' \
-	  PICTURE_PNG=$(BUILD_DIR)/$(LEVEL).png openroad -no_splash -exit $(FLOW_DIR)/common/picture.tcl \
-	  > $(BUILD_DIR)/logs/picture.log 2>&1
-	convert $(BUILD_DIR)/$(LEVEL).png -resize $(PICTURE_WIDTH_$(LEVEL))x -colors 64 doc/images/$(LEVEL)_final.png
+# The top's drop at the engines from the pdn stage, with each engine at its
+# sign-off power and the bump points that sign-off reads
+IR_ESTIMATE_DIR := $(BUILD_DIR)/ir_estimate
+ENGINE_REPORT   := build/kbd_engine/signoff/report.json
 
-signoff: gds $(SRAM_VIEWS)
-	signoff run signoff/$(LEVEL).toml -j $(THREADS) --out $(BUILD_DIR)/signoff
+ir-estimate: pdn
+	@mkdir -p $(IR_ESTIMATE_DIR)
+	for net in VDD VSS; do \
+	  python3 scripts/make_bump_sources.py --def $(BUILD_DIR)/pdn.def --out $(IR_ESTIMATE_DIR)/bumps.toml \
+	    --vsrc $$net $(IR_ESTIMATE_DIR)/$$net.vsrc || exit 1; \
+	done
+	power=$$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(ENGINE_REPORT)) && \
+	for net in VDD VSS; do \
+	  LEVEL=$(LEVEL) IR_NET=$$net IR_DIR=$(IR_ESTIMATE_DIR) IR_DEF=$(BUILD_DIR)/pdn.def IR_VSRC=$(IR_ESTIMATE_DIR)/$$net.vsrc \
+	    ENGINE_LEF=build/kbd_engine/views/kbd_engine.lef ENGINE_POWER_MW=$$power \
+	    openroad -no_init -no_splash -threads 1 -exit $(FLOW_DIR)/$(LEVEL)/ir_estimate.tcl \
+	    > $(IR_ESTIMATE_DIR)/$$net.log 2>&1 & \
+	done; wait
+	for net in VDD VSS; do grep -H "Worstcase IR drop" $(IR_ESTIMATE_DIR)/$$net.log || exit 1; done
+	python3 scripts/engine_row_drop.py --ir $(IR_ESTIMATE_DIR) --engine-report $(ENGINE_REPORT)
+
+# The top's view shades its units by highlight group, which needs the GUI,
+# and adds a placement density map for the run records.
+PICTURE_VIEW_kbd_top := $(FLOW_DIR)/kbd_top/picture_view.tcl
+PICTURE_VIEW         := $(PICTURE_VIEW_$(LEVEL))
+PICTURE_PNG          := $(abspath $(BUILD_DIR))/$(LEVEL).png
+PICTURE_DENSITY_PNG  := $(abspath $(BUILD_DIR))/$(LEVEL)_density.png
+
+picture:
+	@mkdir -p $(BUILD_DIR)/logs
+	rm -f $(PICTURE_PNG) $(PICTURE_PNG).mvg
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_LEFS='$(GDS_LEFS)' \
+	  PICTURE_PNG=$(PICTURE_PNG) PICTURE_VIEW=$(PICTURE_VIEW) PICTURE_WIDTH=$(PICTURE_WIDTH_$(LEVEL)) \
+	  $(if $(PICTURE_VIEW),PICTURE_DENSITY_PNG=$(PICTURE_DENSITY_PNG) openroad -gui -exit,openroad -exit) \
+	  -no_splash $(FLOW_DIR)/common/picture.tcl > $(BUILD_DIR)/logs/picture.log 2>&1
+	convert $(PICTURE_PNG) -resize $(PICTURE_WIDTH_$(LEVEL))x \
+	  $(if $(PICTURE_VIEW),-draw "$$(cat $(PICTURE_PNG).mvg)") -colors 64 doc/images/$(LEVEL)_final.png
+	$(if $(PICTURE_VIEW),convert $(PICTURE_DENSITY_PNG) -resize $(PICTURE_WIDTH_$(LEVEL))x \
+	  -colors 64 doc/images/$(LEVEL)_density.png)
+
+# One level to GDS and its views, and through the sign-off command. The
+# top's stages read the engine's views, so a clean build needs them first.
+# Only SIGNOFF PASS passes; an open item fails here too.
+# SIGNOFF_RECORD names the levels whose figures this run writes into
+# runs/signoff.csv in place of comparing them with it.
+SIGNOFF_RECORD ?=
+
+signoff-level: views gds $(SRAM_VIEWS)
+	signoff run signoff/$(LEVEL).toml -j $(THREADS) $(if $(filter $(LEVEL),$(SIGNOFF_RECORD)),--record) \
+	  --out $(BUILD_DIR)/signoff 2>&1 | tee $(BUILD_DIR)/signoff.log
+	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff.log
+
+# Both levels from RTL to sign-off, with the project's own checks. Every
+# step runs, the list of steps and results is written to build/signoff.txt,
+# and the target fails if any step failed.
+SIGNOFF_STEPS := build/signoff.txt
+
+define signoff_step
+	@if $(2); then echo "PASS  $(1)" >> $(SIGNOFF_STEPS); else echo "FAIL  $(1)" >> $(SIGNOFF_STEPS); fi
+endef
+
+signoff:
+	@mkdir -p build
+	@rm -f $(SIGNOFF_STEPS)
+	$(call signoff_step,kbd_engine sign-off,$(LEVEL_MAKE) signoff-level LEVEL=kbd_engine)
+	$(call signoff_step,kbd_engine floorplan and SLVT share,$(LEVEL_MAKE) checks LEVEL=kbd_engine)
+	$(call signoff_step,kbd_engine flow results,python3 scripts/check_flow_results.py --level kbd_engine --build build/kbd_engine --stage final)
+	$(call signoff_step,kbd_engine scan shift,python3 scripts/scan_shift.py --level kbd_engine --stage place)
+	$(call signoff_step,kbd_engine four-state reset,scripts/xcheck_reset.sh kbd_engine)
+	$(call signoff_step,kbd_top sign-off,$(LEVEL_MAKE) signoff-level LEVEL=kbd_top)
+	$(call signoff_step,kbd_top floorplan and SLVT share,$(LEVEL_MAKE) checks LEVEL=kbd_top)
+	$(call signoff_step,kbd_top flow results,python3 scripts/check_flow_results.py --level kbd_top --build build/kbd_top --stage final)
+	$(call signoff_step,kbd_top scan shift,python3 scripts/scan_shift.py --level kbd_top --stage place)
+	$(call signoff_step,kbd_top four-state reset,scripts/xcheck_reset.sh kbd_top)
+	$(call signoff_step,drop at each engine,python3 scripts/engine_row_drop.py --ir build/kbd_top/signoff/ir --engine-report build/kbd_engine/signoff/report.json)
+	$(call signoff_step,flat timing,$(LEVEL_MAKE) flat && python3 scripts/check_flat.py --flat build/flat)
+	@cat $(SIGNOFF_STEPS)
+	@! grep -q '^FAIL' $(SIGNOFF_STEPS)
 
 # ============================================================================
 # Continuous integration
@@ -244,6 +415,7 @@ ci-engine:
 ci-top: ci-engine
 	$(LEVEL_MAKE) gds checks early LEVEL=kbd_top
 	python3 scripts/check_flow_results.py --level kbd_top --build build/kbd_top --stage final
+	$(LEVEL_MAKE) notch LEVEL=kbd_top
 	python3 scripts/scan_shift.py --level kbd_top --stage place
 	scripts/xcheck_reset.sh kbd_top
 	$(LEVEL_MAKE) equiv LEVEL=kbd_top
