@@ -113,7 +113,7 @@ Region                          Units                             Box
                                 ``u_fabric_rst_sync``             density of 0.55 and at least 20 um high
 ==============================  ================================  ==================================================
 
-The port stages need their regions because each holds a ready or valid register whose port has less than the period left inside the die. ``llr_ready`` arrives 390 ps into the 709 ps period and must reach ``llr_valid`` and the clock gate of the output register, so ``u_llr_out`` stands over the LLR pins. ``rx_ready`` must see ``rx_valid`` and drive its own pin with 250 ps spent outside, and it also takes ``accept_allow`` from the set control in the same cycle. ``u_rx_in`` therefore stands at the channel's mouth on the spine, about 260 um from the pins and 340 um from the set control. The set control shares the QR unit's region, beside the channel-estimate pins that its port register loads. Without the regions, each stage drifted towards the middle of its widest fan-out and took its clock gates with it.
+The port stages need their regions because each holds a ready or valid register whose port has less than the period left inside the die. ``llr_ready`` arrives 390 ps into the 709 ps period and must reach ``llr_valid`` and the two flip-flops that record a transfer, and the port register drives ``llr_data`` with 390 ps spent outside, so ``u_llr_out`` stands over the LLR pins. ``rx_ready`` must see ``rx_valid`` and drive its own pin with 250 ps spent outside, and it also takes ``accept_allow`` from the set control in the same cycle. ``u_rx_in`` therefore stands at the channel's mouth on the spine, about 260 um from the pins and 340 um from the set control. The set control shares the QR unit's region, beside the channel-estimate pins that its port register loads. Without the regions, each stage drifted towards the middle of its widest fan-out and took its clock gates with it.
 
 Synthesis names most gates by number, so a gate belongs to a unit by its connections. It takes the unit of the named cells on its signal nets where they all agree, spreading out from the named registers, and a gate between two units stays free. The cells that repair adds join the region of their neighbours in the same way before they are legalized, but only when they already stand within 10 um of it, so that legalization never carries a buffer away from the wire that it drives. The density of 0.30 in ``qr_region`` leaves room for them, and a tighter box split the unit along its edge and overflowed global routing there.
 
@@ -156,35 +156,62 @@ The channel-estimate pins end 72 nm inside the notch's west-facing edge. The rou
 6 Power Grid
 =============
 
-The grid runs from the cell rails to M9, where the chip's bumps land. The engine's supply pins are its vertical M5 straps, and the top ties them with horizontal M6 straps that cross every engine. The straps are listed in the following table. Offsets are the centre line of the first strap of a set.
+The grid runs from the cell rails to M9, where the chip's bumps land. The engine's supply pins are its vertical M5 straps, and the top ties them with horizontal M6 straps that cross every engine. The straps are listed in the following table. Offsets are the centre line of the first strap of a set, and pitches are those of one rail.
 
-=====  ===========  ========  ========================  ===============================================
-Layer  Direction    Width     Pitch (each rail)         Where
-=====  ===========  ========  ========================  ===============================================
-M1/M2  horizontal   0.018     row rails                 the top's own rows
-M5     vertical     0.12      2.16                      the top's own rows, cut around the engines
-M6     horizontal   0.288     4.32                      whole die, ties to the engine's M5 straps
-M7     vertical     0.544     10.8                      whole die
-M8     horizontal   1.6       21.6                      whole die
-M9     vertical     6.0       50, under bump columns    VDD at x = 25 + 50i, VSS at x = 50 + 50i
-M9     vertical     1.6       50, between them          VSS at x = 37.5 + 50i, VDD at x = 62.5 + 50i
-=====  ===========  ========  ========================  ===============================================
-
-The 6 um straps under the bump columns break M9's maximum width of 2 um, which sign-off's DRC found in top run T31 (rule M9.W.5). Each must be replaced by several straps of at most 2 um across the pad, and the top's drop analysed again.
+=====  ===========  ========  ======================  =================================================
+Layer  Direction    Width     Pitch (each rail)       Where
+=====  ===========  ========  ======================  =================================================
+M1/M2  horizontal   0.018     row rails               the top's own rows
+M5     vertical     0.12      2.16                    the top's own rows, cut around the engines
+M6     horizontal   0.288     4.32                    whole die, ties to the engine's M5 straps
+M7     vertical     0.544     2.7                     whole die, VDD at x = 0.675 + 2.7i, VSS 1.35 um east
+M8     horizontal   1.08      4.32                    whole die, on the centre line of every M6 tie
+M9     vertical     2.0       6.25                    whole die, VDD at x = 6.25 + 6.25i, VSS 3.125 um east
+=====  ===========  ========  ======================  =================================================
 
 The via arrays between M6 and M7 use a cut pitch of 0.078 um, because the default pitch leaves 34 nm between V6 cuts where the deck wants 45 nm. Those between M8 and M9 use 0.114 um. The engines join the M6 straps through a macro grid that adds only the M5 to M6 vias. The grid generator runs the straps and their pin shapes 9 nm past the south and north edges, as far as the removed edge rows' rails would reach, so every supply shape is clipped to the die after the grid is built.
 
-6.1 Engine ties
+6.1 Derivation
+--------------
+
+Each engine draws 39.5 mW at the workload (engine run 33), which is 56.5 mA on each rail, and the top's own cells draw 20.5 mW (top run T31), 29 mA over the spine. An engine row of two engines therefore carries 113 mA a rail. Sign-off's drop analysis puts each engine's whole current at the nodes where the engine's M5 straps cross its horizontal centre line, 62.775 um above its origin, as its current file of top run T31 shows (the 118 M5 segments that end on that line of ``u_eng_6`` carry 56.5 mA together). The path that binds is therefore the one from the bumps to that line.
+
+The sheet resistances used for the derivation are those of the kit's extraction values at each layer's minimum width: 0.380 ohm a square on M6 and 0.401 on M7. The platform gives M8 and M9 none, and sign-off takes 0.401 for both. Cuts are 11.8 ohm on V5, 8.2 on V6 and V7, and 6.3 on V8.
+
+The first grid (M7 0.544 um every 10.8 um, M8 1.6 um every 21.6 um, M9 6 um under the bump columns and 1.6 um between them) dropped 13.6 mV on VDD and 12.9 mV on VSS at the engines in top run T31. Its current file shows three causes. The nearest M8 strap of each rail lay up to 8 um from an engine's centre line, so the current ran down M7 over that distance, up to 1.6 mA in one strap over ``u_eng_6`` at 3.2 ohm for each 4.32 um, with the engine's M5 straps carrying the rest in parallel. Each M7 strap fed 10.8 um of M6 tie on either side. The M8 and M9 meshes had 5.4 and 2.6 ohm a square for each rail, and the M9 straps between the bump columns were fed only through M8.
+
+The grid in the table above answers each cause:
+
+* An M8 strap of each rail lies on the centre line of every M6 tie. The ties then take their current through a via stack at each M7 crossing, with no run along M7, in every engine row, whatever the distance from the bumps to its centre line. The width of 1.08 um leaves M8's 1 um spacing for wide metal to the other rail's strap 2.16 um away, and M8 then has 1.60 ohm a square for each rail.
+* M7 straps of each rail every 2.7 um keep every engine M5 strap within 1.35 um of an M7 crossing, in both columns, since the mirrored column's straps fall at another phase. The lateral run along a tie is then at most 1.35 um (1.8 ohm). M7 has little signal wiring (149 mm in T31, about 2% of its tracks), so the 40% that these straps take leaves room for the buses that cross the engines on M6 and M7.
+* M9 straps of 2 um, the widest that M9.W.5 allows, stand every 3.125 um with 1.125 um between them, and M9 has 1.25 ohm a square for each rail. Each VDD pad covers three VDD straps and each VSS pad two VSS straps. The other five VDD and six VSS straps in every 50 um are still fed through M8, which now has a third of the first grid's resistance.
+
+The M5 segment inside the engine, from the nearest tie to the centre line (1.215 um for VDD, 0.945 um for VSS, 0.12 um wide), lies in the engine's pins and is left as it is. In the estimate's current file the largest current in those segments is 0.77 mA on VDD and 0.99 mA on VSS, about 3.6 mV on either rail, so the grid above the ties carries about 2.2 mV of the predicted drop.
+
+The drop was predicted before the layout run with the flow's own estimate (``make ir-estimate LEVEL=kbd_top``), which runs OpenROAD's analysis on the pdn stage with the engines at their sign-off power and the bump points that sign-off reads. The router's own solver spreads a hardened block's current over all of its supply pins and gave 4.3 mV where sign-off measured 13.6 mV, so the estimate runs in OpenROAD, whose solver draws the current as sign-off's does. On the grid of T31 the estimate gave 13.6 mV on VDD and 12.9 mV on VSS, the same as sign-off. The prediction and the measured drop are compared in the following table.
+
+==============================  =============  =============  ===============================
+Grid                            VDD at worst   VSS at worst   Source
+==============================  =============  =============  ===============================
+First grid, estimate            13.6 mV        12.9 mV        pdn stage of top run T31
+First grid, sign-off            13.6 mV        12.9 mV        top run T31
+Present grid, estimate          5.7 mV         5.8 mV         pdn stage, before run T32
+Present grid, sign-off          pending        pending        top run T32
+==============================  =============  =============  ===============================
+
+The predicted 5.8 mV is 0.82% of 0.7 V, against the top's share of 1.5%. With the engine's own 0.461% the worst engine comes to 1.28% against the 2.0% for each rail.
+
+6.2 Engine ties
 ---------------
 
 The M6 ties cross each engine every 4.32 um for each rail. VDD ties lie 1.08 um above the engine's origin and every 4.32 um after it, and VSS ties 3.24 um above it and every 4.32 um after it, 29 of each per engine on the frozen outline. The row pitch is a multiple of 4.32 um, so these heights are the same in all eight engines, and MY mirroring leaves them in place. The pdn stage reads them back from the grid and stops if any engine differs. The engine's IR analysis is fed at exactly these positions, where the ties cross its M5 straps (``signoff/kbd_engine_ties.toml``, written by ``scripts/make_tie_sources.py`` from the engine's pdn stage DEF).
 
-6.2 Bumps
+6.3 Bumps
 ---------
 
-The chip's bump array has a bump every 50 um for each rail, and each pad is 16 um square. VDD bumps stand at (25 + 50i, 25 + 50j) and VSS bumps at (50 + 50i, 50 + 50j), in die coordinates, so the nearest bumps of opposite rails are 35 um apart. Only bumps whose whole pad lies over the L and lands on a widened M9 strap feed the top, 167 for VDD and 156 for VSS on the frozen outline.
+The chip's bump array has a bump every 50 um for each rail, and each pad is 16 um square. VDD bumps stand at (25 + 50i, 25 + 50j) and VSS bumps at (50 + 50i, 50 + 50j), in die coordinates, so the nearest bumps of opposite rails are 35 um apart. Only bumps whose whole pad lies over the L feed the top, 167 for VDD and 156 for VSS on the frozen outline.
 
-Sign-off's IR analysis is fed at the bumps, never over every strap. Each bump is modelled as nine source points on the widened M9 strap beneath its pad, three across the strap (at -2, 0 and +2 um from the pad centre) and three along it (at -6, 0 and +6 um). The points are written to ``signoff/kbd_top_bumps.toml`` by ``scripts/make_bump_sources.py`` from the pdn stage's DEF, which places each point on a strap that the DEF contains.
+Sign-off's IR analysis is fed at the bumps, never over every strap. Each bump is modelled as three source points (at -6, 0 and +6 um from the pad centre) on each M9 strap of its rail that lies wholly under its pad, nine for a VDD bump and six for a VSS bump. The points are written to ``signoff/kbd_top_bumps.toml`` by ``scripts/make_bump_sources.py`` from the pdn stage's DEF, which places each point on a strap that the DEF contains.
 
 ==========
 7 Notch

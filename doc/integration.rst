@@ -20,27 +20,30 @@ Integration Notes
 2 Ports and Edges
 ====================
 
-The ports are grouped by edge in the following table. The port functions and word formats are given in the *Interface Specification*, section 1, and the budgets outside the ports in the *Specification*, section 3.3.
+The ports are grouped by edge in the following table. The port functions and word formats are given in the *Interface Specification*, section 1. Spans are the pin centres in um from the die's south-west corner, read from the abstract of top run T31.
 
-======================  ===========================================================  ======================================
-Interface               Ports                                                        Edge
-======================  ===========================================================  ======================================
-Received vectors        ``rx_valid``, ``rx_ready``, ``rx_data[115:0]``               west, in the middle channel, M4 and M6
-Channel estimates       ``ch_valid``, ``ch_ready``, ``ch_data[111:0]``               notch, west-facing edge, above the
-                                                                                     inner corner, M6
-LLRs                    ``llr_valid``, ``llr_ready``, ``llr_data[159:0]``            south, under the spine
-AHB-Lite                ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,      south, beside the register file
-                        ``hwdata``, ``hready``, ``hreadyout``, ``hresp``,
-                        ``hrdata``
-Core clock              ``clk``                                                      south, at the foot of the spine
-Fabric clock, resets    ``hclk``, ``rst_n``, ``hresetn``                             south
-Test                    ``test_mode``, ``scan_en``, ``scan_in[39:0]``,               south
-                        ``scan_out[39:0]``
-======================  ===========================================================  ======================================
+======================  ===========================================  =========================  ======  ===============================
+Interface               Ports                                        Edge                       Layers  Span (um)
+======================  ===========================================  =========================  ======  ===============================
+Received vectors        ``rx_valid``, ``rx_ready``,                  west, in the middle        M4, M6  y 298.908 to 306.640
+                        ``rx_data[115:0]`` (118)                     channel
+Channel estimates       ``ch_valid``, ``ch_ready``,                  notch, west-facing edge    M6      y 369.168 to 391.696, pin
+                        ``ch_data[111:0]`` (114)                                                        ends at x 594.738
+LLRs                    ``llr_valid``, ``llr_ready``,                south, under the spine     M5      x 256.380 to 338.460
+                        ``llr_data[159:0]`` (162)
+Clock, core reset,      ``clk``, ``rst_n``, ``scan_en``,             south, foot of the spine   M7      x 294.416 to 300.432
+test controls           ``test_mode``
+AHB-Lite, fabric clock  ``hsel``, ``haddr``, ``htrans``,             south, under the notch     M5      x 599.820 to 844.764,
+and reset               ``hwrite``, ``hsize``, ``hwdata``,                                              ``hclk`` at 720.876
+                        ``hready``, ``hreadyout``, ``hresp``,
+                        ``hrdata``, ``hclk``, ``hresetn`` (88)
+Scan inputs             ``scan_in[39:0]``                            south, under the left      M5      x 9.996 to 243.372
+                                                                     column
+Scan outputs            ``scan_out[39:0]``                           south, under the right     M5      x 351.420 to 584.796
+                                                                     column
+======================  ===========================================  =========================  ======  ===============================
 
-Signals route on M2 to M7 inside the macro, and M8 and M9 carry its power.
-
-The channel-estimate pins stand 72 nm inside the notch's west-facing edge, because the router treats the area outside the die as wide metal and the M6 spacing to it is 72 nm. The channel-estimation block's M6 wires must therefore reach 72 nm into the macro's outline to meet them. Every other pin lies on the outline.
+Signals route on M2 to M7 inside the macro, and M8 and M9 carry its power. Every pin lies on its edge, except the channel-estimate pins. These stand 72 nm inside the notch's west-facing edge, because the router treats the area outside the die as wide metal and the M6 spacing to it is 72 nm. The channel-estimation block's M6 wires must therefore reach 72 nm into the macro's outline to meet them, and the abstract leaves that strip open on M6 in front of each pin (section 7).
 
 ============
 3 Clocks
@@ -57,8 +60,48 @@ Clock      Functional       Scan shift       Relation
 
 Every crossing between the two clocks is inside the macro. Both clocks must run during either reset.
 
+The clock pins carry the delays of the macro's own clock trees, which the timing views give as the earliest and latest arrival at a register behind the pin. The chip's clock tree must balance the macro's registers against its own through these delays. The figures of top run T31 at an input slew of 10 ps are given in the following table, with the minimum period that each view gives the pin.
+
+=========  ======  ================  ================  ===================
+Pin        Corner  Earliest (ps)     Latest (ps)       Minimum period (ps)
+=========  ======  ================  ================  ===================
+``clk``    SS      458.8             653.0             701.0
+``clk``    TT      352.7             494.5             523.0
+``clk``    FF      292.4             412.1             424.4
+``hclk``   SS      121.2             131.2             986.3
+``hclk``   TT      90.7              98.9              674.1
+``hclk``   FF      73.2              80.6              499.6
+=========  ======  ================  ================  ===================
+
+The engine's view of engine run 33 gave its ``clk`` pin a minimum period of 710.9 ps at SS, above the 709 ps period. The views are now written one gate input at a time, as sign-off times them, and on top run T37 with the views of engine run 38 sign-off's minimum-period items pass on every engine pin (``runs/top_closure_t35_t37.rst``, section 6). The table above was not measured again on T37: its figures are those of T31, whose tree was not yet balanced against the engines, and the insertion on ``clk`` of T37 is about 700 ps at SS and 430 ps at FF at the top's port registers (the flat clock report of T37).
+
+=================
+4 Port Budgets
+=================
+
+The budgets outside the macro's ports are given in the *Specification*, section 3.3, and stand against the mean clock arrival at the macro's registers. The port paths that the handed-over netlist, SPEF and func constraints give at SS, read into a new timing session with the engine's SS view (``runs/handoff_views.rst``), are listed in the following table for top run T31.
+
+===================================  ===========  ================  ===============
+Ports                                Budget (ps)  Setup slack (ps)  Hold slack (ps)
+===================================  ===========  ================  ===============
+``rx_valid``, ``rx_data``            250          39.6              -0.4
+``rx_ready``                         250          164.3             226.6
+``ch_valid``, ``ch_data``            280          42.7              55.9
+``ch_ready``                         280          145.2             205.4
+``llr_ready``                        390          -32.6             -5.5
+``llr_valid``, ``llr_data``          390          41.0              174.9
+AHB-Lite inputs                      900          128.2             49.2
+AHB-Lite outputs                     900          813.3             122.7
+``hresetn``                          1000         134.2             165.6
+``rst_n``                            709 maximum  605.6             none
+===================================  ===========  ================  ===============
+
+The ``llr_ready`` path into the LLR skid's clock-gate enable misses setup, as top run T31's sign-off also found (-36.7 ps there), and is open. The session reads the kit's own flip-flop views and comes out about 3 ps below sign-off on hold, which gives ``rx_data[104]`` -0.4 ps against sign-off's +2.5 ps and ``llr_ready`` -5.5 ps against -2.5 ps. Hold at FF is judged by sign-off.
+
+The engine's ports are budgeted at half the period, 354.5 ps, outside the engine on every input and output. Its pin order, the track of every pin in R0 and MY, and the worst flat slack through each port group in each of the eight placed engines are given in the *Engine Port Budgets and Pin Order* document, which ``make budgets`` writes from flat timing. In flat timing of top run T31 with engine run 33, the lowest setup slack across an engine's edge is 14.8 ps (``llr_valid`` of ``u_eng_3``), and the lowest hold slack is 23.1 ps (``llr_data`` of ``u_eng_0``).
+
 ===========
-4 Resets
+5 Resets
 ===========
 
 The resets are described in the following table. Their minimum lengths are derived in the *Specification*, section 4.2.
@@ -70,43 +113,106 @@ Reset          Assertion           Release
 ``hresetn``    asynchronous        synchronous to ``hclk``
 =============  ==================  ===============================
 
-Either reset can be asserted alone. ``test_mode`` and ``scan_en`` must be held at 0 in functional operation.
+Either reset can be asserted alone, and the two may be asserted and released in either order: each is synchronized inside to its own clock, and every crossing between the domains returns to idle under either reset (*Specification*, section 4). Each must be held for at least its minimum length in cycles of its own clock, with that clock running, as derived in the *Specification*, section 4.2; the bench case ``+test=reset_min`` and the four-state reset check apply both resets at exactly those lengths. ``test_mode`` and ``scan_en`` must be held at 0 in functional operation.
 
 =====================
-5 Power and Bumps
+6 Power and Bumps
 =====================
 
 The macro is fed from the chip's bump array on M9, and its static IR drop is measured from the bumps. The first power estimate and the IR-drop shares of the two levels are given in the *Specification*, section 8. The bump figures are listed in the following table.
 
-===========================  ======================================
+===========================  ============================================
 Item                         Value
-===========================  ======================================
+===========================  ============================================
 Bump pitch, each rail        50 um
-Pad size                     set with the top's power grid
-Bump positions               set with the top's power grid
-===========================  ======================================
+Pad size                     16 x 16 um
+VDD bumps                    (25 + 50i, 25 + 50j) um, 167 feed the macro
+VSS bumps                    (50 + 50i, 50 + 50j) um, 156 feed the macro
+===========================  ============================================
 
-==============
-6 Keep-Outs
-==============
+The power at the sustained workload, with activity from the testbench's workload run, is 42.36 mW for each engine (engine run 38) and 337.6 mW for the whole macro (top run T32, the last top run whose power was read by a whole sign-off); at 0.7 V that is about 0.48 A on each rail, drawn almost evenly over the eight engine rows. Both figures rest on the SRAMs' typical-only views and are estimates.
 
-The notch is 242 x 188 um in the first estimate, which is 30% of the width by 35% of the height of the bounding box. The notch as implemented is given in the *Floorplan* document and in the LEF, and no cell, pin or route of the macro lies inside it.
+The static IR-drop limit of 2% per rail at 0.7 V is shared between the levels inside the macro, as the *Specification*, section 8 gives: the engine takes at most 0.5% and the top at most 1.5%, measured from ideal sources at the bump footprints. Measured, the engine's own drop is 0.39% on VDD and 0.38% on VSS (engine run 38), and the top's 0.82% at the engines' supply nodes (top run T32), so every engine stands at most at 1.285% in all (``scripts/engine_row_drop.py``). The drop of the chip's own bump array, package and board comes on top of those figures and is the chip's to budget: the macro assumes that every bump of its pattern is held at the nominal voltage.
+
+Supply rules for abutment and placement:
+
+- The macro's supply pins are its M9 straps under the bump pattern of the table above. The chip's bumps must follow that pattern, with the VDD and VSS pads centred on the coordinates given, and no other net may be placed on M9 over the macro.
+- The macro's M8 and M9 straps end inside its outline, and its M1 to M7 supply shapes end at its edges as given for the notch in section 7, so an abutting block sees no supply metal of the macro outside the L. A neighbour that abuts the L keeps each layer's spacing from the edge, which the abstract's obstructions enforce.
+- The two subsystems of a chip are fed separately from the bump array. No supply connection runs between them or into the channel-estimation block through the notch.
+
+==========
+7 Notch
+==========
+
+The notch is cut from the die itself, so the macro's outline is the L and the notch holds nothing of the macro. ``scripts/check_notch.py`` (``make notch LEVEL=kbd_top``) measures it on the routed DEF, the GDS with the engines merged and the abstract, and fails on any shape in the notch. The figures of top run T31 are given in the following table. Coordinates are in um from the die's south-west corner.
+
+===============================  ======================================================
+Item                             Value
+===============================  ======================================================
+Notch corners                    (594.810, 368.280) to (849.744, 566.460)
+Notch size                       254.934 x 198.180 um, 30.0% x 35.0% of the box
+Rows, cells, pins in the notch   none
+Supply and signal metal          none, on any layer of the DEF or the GDS
+Channel-estimate pins            114 on M6, y 369.168 to 391.696, 72.0 nm inside the
+                                 west-facing edge, the lowest 0.888 um above the corner
+Supply straps, west-facing edge  M5 and M6 end 0.684 um short, M3 and M4 1.226 um,
+                                 M7 and M8 3.238 um, M9 6.510 um, M1 and M2 rails
+                                 0.018 um
+Supply straps, south-facing      M6 and M7 end 1.776 um short, M8 6.480 um, M9
+edge                             1.000 um, M1 to M5 0.247 to 0.261 um
+Abstract                         no obstruction or pin in the notch, and the M6
+                                 strip from every channel-estimate pin to the edge open
+===============================  ======================================================
+
+The clearance that the channel-estimation block must keep from the notch's edges on each layer is the layer's largest spacing less the distance of the macro's nearest shape from the notch, as given in the following table for top run T31.
+
+=====  ==================  =============  ================
+Layer  Macro's nearest     Largest        Block's
+       shape (um)          spacing (um)   clearance (um)
+=====  ==================  =============  ================
+M1     0.000               0.018          0.018
+M2     0.018               0.018          0
+M3     0.067               0.018          0
+M4     0.096               0.072          0
+M5     0.085               0.072          0
+M6     0.072               0.072          0
+M7     0.090               0.072          0
+M8     none within 2 um    1.0            0
+M9     1.000               1.0            0
+=====  ==================  =============  ================
+
+On M1 the tap cells that end the rows beside the notch reach its west-facing edge. On M6 the nearest shapes are the channel-estimate pins, so the block's own M6 wires between those pins keep the 72 nm spacing from each pin. The abstract blocks every layer that the macro uses up to the edges of the L, so a router that reads it keeps each layer's spacing from the edges, which covers the table.
 
 =========================
-7 Views Handed Over
+8 Views Handed Over
 =========================
 
-The views built by the Makefile for the hand-off are listed in the following table.
+``make handoff LEVEL=kbd_top`` collects the views of the routed and repaired top into ``build/kbd_top/handoff``, and ``make handoff LEVEL=kbd_engine`` those of the engine into ``build/kbd_engine/handoff``. The top's set is listed in the following table. ``RUN`` and ``ENGINE_RUN`` name the runs in the manifest.
 
-=============  ===================================================================
-View           Content
-=============  ===================================================================
-GDS            ``kbd_top`` with the eight engines merged
-LEF            abstract of ``kbd_top`` with its L outline, pins and obstructions
-Liberty        timing model of ``kbd_top`` at SS and FF, in ``func`` and ``shift``
-Netlist        flat-timed netlist of ``kbd_top`` and ``kbd_engine``
-SPEF           extracted parasitics of both levels
-SDC            constraints of ``kbd_top`` for ``func`` and ``shift``
-=============  ===================================================================
+==================================  ===================================================================
+File                                Content
+==================================  ===================================================================
+``kbd_top.gds``                     layout with the eight engines merged
+``kbd_top.lef``                     abstract with the bounding box as its size, every pin on its edge
+                                    and layer, and obstructions over the L on every layer that the
+                                    macro uses, with the notch open
+``kbd_top_SS.lib``, ``_TT``,        timing models in func, one corner a session, written without
+``_FF``                             driving cells
+``kbd_top_shift_SS.lib``, ``_TT``,  timing models in shift, which time the scan ports
+``_FF``
+``kbd_top.v``                       routed netlist, with the engines as cells
+``kbd_top_flat.v``                  routed netlist with the engine's netlist, as flat timing reads
+                                    them (one ``kbd_engine`` module for the eight instances)
+``kbd_top_SS.spef``, ``_TT``,       parasitics of the top at each corner, as sign-off extracted them
+``_FF``
+``kbd_engine_SS.spef``, ``_TT``,    parasitics of the engine at each corner, read once for each
+``_FF``                             instance in flat timing
+``kbd_top.func.sdc``,               constraints of each sign-off mode, written by a timing session
+``kbd_top.shift.sdc``               from ``constraints/kbd_top.sdc``
+``MANIFEST.txt``                    each file with its kind, corner, mode, run, commit and checksum,
+                                    generated by ``scripts/handoff.py``
+==================================  ===================================================================
 
-The engine's port budgets and its pin order are handed over with the views, for the record of flat timing. Figures in the views that rest on the SRAM views are estimates, because those views are typical only.
+Before collecting, the target checks that the top's SS views give no clock pin a minimum period over its period and every port an arc in func or shift, except ``test_mode``, which both modes hold constant, and the unread ``htrans[0]``. It also runs the notch check of section 7 on the abstract. The SPEF files are taken from a sign-off run that read the same DEF, and where none did, sign-off's parasitics group runs alone.
+
+The written SDC files hold the port budgets against a named register clock pin, as sign-off reads them. They carry no SRAM derate, because the SRAMs are inside the engine's view at the top's level. A flat session adds the 10% SRAM derate of ``constraints/kbd_top.sdc`` itself. Figures in the views that rest on the SRAM views are estimates, because those views are typical only.

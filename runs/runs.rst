@@ -514,6 +514,76 @@ utilization over the bounding box.
      - 0
      - n/a
      - ``top_final_signoff``
+   * - T32
+     - new grid, engine branch buffers, LLR stage with registered enables
+     - final
+     - -40.3
+     - n/k
+     - +6.2
+     - 0
+     - 0
+     - n/a
+     - ``top_grid_clock_llr``
+   * - T33
+     - cells locked while the branch buffers legalize
+     - final
+     - +3.0
+     - n/k
+     - -8.1
+     - 0
+     - 0
+     - n/a
+     - ``top_grid_clock_llr``
+   * - T34
+     - port-hold exceptions ahead of every tree-stage repair, hold mend
+     - final
+     - +3.2
+     - n/k
+     - +11.3
+     - 0
+     - 0
+     - n/a
+     - ``top_grid_clock_llr``
+   * - T35
+     - engine 37, hold-buffer trim, narrowed exceptions
+     - final
+     - -25.3
+     - -65.1
+     - +14.8
+     - 0
+     - 0
+     - n/a
+     - ``top_closure_t35_t37``
+   * - T35a
+     - middle QR gate moved to its enable
+     - clock tree, stopped
+     - -129.2
+     - -182.8
+     - +4.2
+     - n/a
+     - n/a
+     - n/a
+     - ``top_closure_t35_t37``
+   * - T36
+     - middle QR gate split in four, SLVT hold buffers on ends short of setup
+     - final
+     - +6.5
+     - 0.0
+     - +10.0
+     - 0
+     - 0
+     - n/a
+     - ``top_closure_t35_t37``
+   * - T37
+     - engine 38, slew repaired once more after routing; whole sign-off
+     - final
+     - +6.6
+     - 0.0
+     - +9.0
+     - 0
+     - 0
+     - n/a
+     - ``top_closure_t35_t37``
    * - 13
      - RTL with the read and write chains registered in each pair (34,404 cells), fence of one gate level
      - global route
@@ -724,6 +794,66 @@ utilization over the bounding box.
      - 0
      - n/a
      - ``engine_scan_ir_slew``
+   * - 34
+     - as run 33, scan_en repeated into each channel, chain registers one size up
+     - GDS and views
+     - +14.0
+     - 0
+     - +14.8
+     - n/a
+     - 0
+     - n/a
+     - ``engine_channel_slew``
+   * - 35
+     - as run 34, clock repeaters' reach counts the strip turns
+     - GDS and views
+     - +11.7
+     - 0
+     - +14.9
+     - n/a
+     - 0
+     - n/a
+     - ``engine_channel_slew``
+   * - 36
+     - as run 35, long signal nets repeated into the channels
+     - GDS and views
+     - -26.8
+     - -1,206
+     - +15.2
+     - n/a
+     - 0
+     - n/a
+     - ``engine_channel_slew``
+   * - 37
+     - as run 36, constraints read again on the extraction in the repair stage
+     - GDS and views
+     - +11.3
+     - 0
+     - +15.1
+     - n/a
+     - 0
+     - n/a
+     - ``engine_channel_slew``
+   * - 37b
+     - run 37 rebuilt from an empty folder; sign-off with the new workload run fails IR on VSS, 0.504%
+     - GDS and views
+     - +11.3
+     - 0
+     - +15.1
+     - n/a
+     - 0
+     - n/a
+     - ``top_closure_t35_t37``
+   * - 38
+     - tree buffers kept apart on the supply rails; whole sign-off passes
+     - GDS and views
+     - +10.0
+     - 0
+     - +5.2
+     - n/a
+     - 0
+     - n/a
+     - ``top_closure_t35_t37``
 
 Run 16 met setup and hold at the clock tree stage (+1.6 ps, hold +7.9 ps).
 The figures in its row were taken as those of the extracted final
