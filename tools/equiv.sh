@@ -8,11 +8,17 @@ set -eu
 level=$1
 netlist=$2
 work_dir=$3
+# An optional fourth argument names a bridge: an earlier netlist of the same
+# layout. The RTL is then proved against the bridge, and the bridge against
+# the netlist, both in the same mode, so that the netlist equals the RTL.
+bridge=${4:-}
 
-if [ ! -f "$netlist" ]; then
-  echo "$level equiv: $netlist is missing" >&2
-  exit 1
-fi
+for file in "$netlist" ${bridge:+"$bridge"}; do
+  if [ ! -f "$file" ]; then
+    echo "$level equiv: $file is missing" >&2
+    exit 1
+  fi
+done
 if ! gatesyn --version | grep -q " $SYNTH_VERSION " \
    || ! eqcheck --version | grep -q " $EQUIV_VERSION "; then
   echo "$level equiv: tool versions differ from tools/flow.mk" >&2
@@ -25,8 +31,9 @@ fi
 mkdir -p "$work_dir"
 work_dir=$(realpath "$work_dir")
 netlist=$(realpath "$netlist")
+[ -z "$bridge" ] || bridge=$(realpath "$bridge")
 flow_netlist=$BUILD_DIR/synth/$level.v
-rm -rf "$work_dir/in" "$work_dir/synth"
+rm -rf "$work_dir/in" "$work_dir/synth" "$work_dir/bridge"
 rm -f "$work_dir"/*.log "$work_dir"/*.json "$work_dir"/*.out "$work_dir/job.yaml"
 mkdir -p "$work_dir/in"
 
@@ -89,6 +96,7 @@ gatesyn ref --top "$level" $lib_args $box_args -I "$RTL_INCLUDE" \
 
 # The port leaves the header and its declaration becomes a wire, so the
 # chain ends still drive their buffers.
+strip_scan_out() {
 SCAN_OUT=$EQUIV_SCAN_OUT perl -0777 -pe '
   s{^(module\s+\S+\s*\()(.*?)(\);)}{
     my ($head, $list, $tail) = ($1, $2, $3);
@@ -96,7 +104,11 @@ SCAN_OUT=$EQUIV_SCAN_OUT perl -0777 -pe '
     $head . join(",\n    ", @ports) . $tail
   }se;
   s{^[ \t]*output\s+(\[[^\]]*\]\s*)?\Q$ENV{SCAN_OUT}\E\s*;}{ wire $1$ENV{SCAN_OUT};}m;
-' "$netlist" > "$work_dir/in/net.v"
+' "$1" > "$2"
+}
+
+# The first proof takes the bridge, where there is one, as its candidate.
+strip_scan_out "${bridge:-$netlist}" "$work_dir/in/net.v"
 
 # ============================================================================
 # Job
@@ -129,23 +141,48 @@ sed -e "s|@TOP@|$level|" \
 # ============================================================================
 
 # Only exit 0 is a proof. Exit 2 (no answer) and every other code fail.
-echo "$level equiv: proving $netlist, log in $work_dir/eqcheck.out"
-sha256sum "$netlist"
-status=0
-(cd "$work_dir" && $EQUIV_CMD job.yaml > eqcheck.out 2>&1) || status=$?
-grep 'Verdict:' "$work_dir/eqcheck.out" | cut -c1-200 || true
+# prove DIR CANDIDATE
+prove() {
+  echo "$level equiv: proving $2, log in $1/eqcheck.out"
+  sha256sum "$2"
+  status=0
+  (cd "$1" && $EQUIV_CMD job.yaml > eqcheck.out 2>&1) || status=$?
+  grep 'Verdict:' "$1/eqcheck.out" | cut -c1-200 || true
 
-if [ -f "$work_dir/report.json" ]; then
-  python3 -c 'import json, sys
+  if [ -f "$1/report.json" ]; then
+    python3 -c 'import json, sys
 usage = json.load(open(sys.argv[1])).get("resources", {})
 print("%s equiv: %.0f s wall, %.0f s cpu, %s MB peak" % (sys.argv[2],
       usage.get("wall_s", 0), usage.get("cpu_s", 0), usage.get("peak_rss_mb", "?")))' \
-    "$work_dir/report.json" "$level"
-fi
+      "$1/report.json" "$level"
+  fi
 
-if [ "$status" -ne 0 ] || ! grep -q 'Verdict: EQUIVALENT (exit 0)' "$work_dir/eqcheck.out"; then
-  tail -n 20 "$work_dir/eqcheck.out"
-  echo "$level equiv: not proved (eqcheck exit $status)" >&2
-  exit 1
+  if [ "$status" -ne 0 ] || ! grep -q 'Verdict: EQUIVALENT (exit 0)' "$1/eqcheck.out"; then
+    tail -n 20 "$1/eqcheck.out"
+    echo "$level equiv: not proved (eqcheck exit $status)" >&2
+    exit 1
+  fi
+}
+
+prove "$work_dir" "${bridge:-$netlist}"
+
+# ============================================================================
+# Bridge to the netlist
+# ============================================================================
+
+# The bridge is the golden of the second proof, read as a netlist of library
+# cells with the same keys, and the stages play no part.
+if [ -n "$bridge" ]; then
+  mkdir -p "$work_dir/bridge/in"
+  cp "$work_dir/in/ref.v.boxes" "$work_dir/bridge/in/"
+  strip_scan_out "$bridge" "$work_dir/bridge/in/bridge.v"
+  strip_scan_out "$netlist" "$work_dir/bridge/in/net.v"
+  sed -e "s|'in/ref.v',|'in/bridge.v',|" -e '/^hints:/d' -e '/^coarse_cells:/d' \
+    "$work_dir/job.yaml" > "$work_dir/bridge/job.yaml"
+  grep -q "'in/bridge.v'" "$work_dir/bridge/job.yaml" || {
+    echo "$level equiv: the bridge's job names no bridge" >&2
+    exit 1
+  }
+  prove "$work_dir/bridge" "$netlist"
 fi
 echo "$level equiv: proved"
