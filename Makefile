@@ -271,6 +271,13 @@ early: place $(SRAM_VIEWS)
 EQUIV_NETLIST ?= $(BUILD_DIR)/final.v
 EQUIV_DIR     ?= build/equiv/$(LEVEL)
 
+# The top's tree stage splits the QR spine's middle clock gate into clones,
+# which a proof against the RTL cannot pair with the one gate there. The
+# placed netlist, the last before the split, is proved against the RTL, and
+# the final netlist against the placed one, which pairs the registers by name.
+EQUIV_BRIDGE_kbd_top := $(BUILD_DIR)/place.v
+EQUIV_BRIDGE  ?= $(EQUIV_BRIDGE_$(LEVEL))
+
 equiv:
 	$(EQUIV_RUN)
 
