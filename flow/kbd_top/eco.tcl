@@ -146,6 +146,12 @@ time_extracted
 set mend_master BUFx2_ASAP7_75t_SL
 set mend_fast   10.0
 set mend_slow   20.0
+# On ends that start at an input port the flow reads setup optimistically:
+# in run T37 two mend buffers left u_llr_out.llr_valid at about +19.5 ps
+# here, sign-off's timing of the top read +3.3 ps at SS, and flat timing,
+# whose port reference is the mean over the engines' registers as well,
+# -0.1 ps. Such ends keep 20 ps of the flow's setup instead of 3.
+set mend_port_setup_margin 20
 set mend_buffers {}
 set unchanged {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -157,8 +163,13 @@ foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -gro
     if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} continue
     set hold  [get_property $pin slack_min]
     set setup [get_property $pin slack_max]
+    set margin $eco_setup_margin
+    set late [find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    if {[llength $late] && [get_property [get_property [lindex $late 0] startpoint] is_port]} {
+        set margin $mend_port_setup_margin
+    }
     set count [expr {min(int(ceil(($eco_hold_margin - $hold) / $mend_fast)),
-                         int(floor(($setup - $eco_setup_margin) / $mend_slow)))}]
+                         int(floor(($setup - $margin) / $mend_slow)))}]
     if {$count > 0} {
         # The net loses its D pin, so its routed wire must go
         set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
