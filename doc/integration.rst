@@ -20,7 +20,7 @@ Integration Notes
 2 Ports and Edges
 ====================
 
-The ports are grouped by edge in the following table. The port functions and word formats are given in the *Interface Specification*, section 1. Spans are the pin centres in um from the die's south-west corner, read from the abstract of top run T31.
+The ports are grouped by edge in the following table. The port functions and word formats are given in the *Interface Specification*, section 1. Spans are the pin centres in um from the die's south-west corner, read from the abstract of top run T38 (unchanged since top run T31).
 
 ======================  ===========================================  =========================  ======  ===============================
 Interface               Ports                                        Edge                       Layers  Span (um)
@@ -60,45 +60,45 @@ Clock      Functional       Scan shift       Relation
 
 Every crossing between the two clocks is inside the macro. Both clocks must run during either reset.
 
-The clock pins carry the delays of the macro's own clock trees, which the timing views give as the earliest and latest arrival at a register behind the pin. The chip's clock tree must balance the macro's registers against its own through these delays. The figures of top run T31 at an input slew of 10 ps are given in the following table, with the minimum period that each view gives the pin.
+The clock pins carry the delays of the macro's own clock trees, which the timing views give as the earliest and latest arrival at a register behind the pin. The chip's clock tree must balance the macro's registers against its own through these delays. The figures of top run T38 (with the views of engine run 38) for a rising edge at an input slew of 10 ps are given in the following table, with the minimum period that each view gives the pin (``scripts/check_timing_views.py``). The arrivals on ``clk`` include the engines' registers, whose views carry the engine's own insertion.
 
 =========  ======  ================  ================  ===================
 Pin        Corner  Earliest (ps)     Latest (ps)       Minimum period (ps)
 =========  ======  ================  ================  ===================
-``clk``    SS      458.8             653.0             701.0
-``clk``    TT      352.7             494.5             523.0
-``clk``    FF      292.4             412.1             424.4
-``hclk``   SS      121.2             131.2             986.3
-``hclk``   TT      90.7              98.9              674.1
-``hclk``   FF      73.2              80.6              499.6
+``clk``    SS      587.0             791.6             702.4
+``clk``    TT      447.4             608.1             510.0
+``clk``    FF      367.6             503.7             411.6
+``hclk``   SS      126.8             137.2             875.2
+``hclk``   TT      94.8              102.8             587.2
+``hclk``   FF      76.4              82.8              428.0
 =========  ======  ================  ================  ===================
 
-The engine's view of engine run 33 gave its ``clk`` pin a minimum period of 710.9 ps at SS, above the 709 ps period. The views are now written one gate input at a time, as sign-off times them, and on top run T37 with the views of engine run 38 sign-off's minimum-period items pass on every engine pin (``runs/top_closure_t35_t37.rst``, section 6). The table above was not measured again on T37: its figures are those of T31, whose tree was not yet balanced against the engines, and the insertion on ``clk`` of T37 is about 700 ps at SS and 430 ps at FF at the top's port registers (the flat clock report of T37).
+The engine's view of engine run 33 gave its ``clk`` pin a minimum period of 710.9 ps at SS, above the 709 ps period. The views are now written one gate input at a time, as sign-off times them, and with the views of engine run 38 sign-off's minimum-period items pass on every engine pin, and the top's own slow view gives ``clk`` 702.4 ps (``runs/engine_view_min_period.rst``, ``runs/top_t38_release.rst``).
 
 =================
 4 Port Budgets
 =================
 
-The budgets outside the macro's ports are given in the *Specification*, section 3.3, and stand against the mean clock arrival at the macro's registers. The port paths that the handed-over netlist, SPEF and func constraints give at SS, read into a new timing session with the engine's SS view (``runs/handoff_views.rst``), are listed in the following table for top run T31.
+The budgets outside the macro's ports are given in the *Specification*, section 3.3, and stand against the mean clock arrival at the macro's registers. The port paths that the handed-over netlist, SPEF and func constraints give, read into a new timing session with the engine's view of the same corner in place of each engine (``scripts/handoff_session.tcl`` in ``sta``, on the hand-off of top run T38 and engine run 38), are listed in the following table, setup at SS and hold at SS and FF.
 
-===================================  ===========  ================  ===============
-Ports                                Budget (ps)  Setup slack (ps)  Hold slack (ps)
-===================================  ===========  ================  ===============
-``rx_valid``, ``rx_data``            250          39.6              -0.4
-``rx_ready``                         250          164.3             226.6
-``ch_valid``, ``ch_data``            280          42.7              55.9
-``ch_ready``                         280          145.2             205.4
-``llr_ready``                        390          -32.6             -5.5
-``llr_valid``, ``llr_data``          390          41.0              174.9
-AHB-Lite inputs                      900          128.2             49.2
-AHB-Lite outputs                     900          813.3             122.7
-``hresetn``                          1000         134.2             165.6
-``rst_n``                            709 maximum  605.6             none
-===================================  ===========  ================  ===============
+===================================  ===========  ================  ===================  ===================
+Ports                                Budget (ps)  Setup, SS (ps)    Hold, SS (ps)        Hold, FF (ps)
+===================================  ===========  ================  ===================  ===================
+``rx_valid``, ``rx_data``            250          13.2              35.5                 29.6
+``rx_ready``                         250          181.9             204.5                114.4
+``ch_valid``, ``ch_data``            280          11.3              62.7                 26.5
+``ch_ready``                         280          168.9             185.6                90.6
+``llr_ready``                        390          11.7              20.3                 15.2
+``llr_valid``, ``llr_data``          390          120.4             126.9                53.9
+AHB-Lite inputs                      900          221.0             87.6                 38.7
+AHB-Lite outputs                     900          817.3             137.6                61.1
+``hresetn``                          1000         841.9             50.1                 18.7
+``rst_n``                            709 maximum  671.0             none                 none
+===================================  ===========  ================  ===================  ===================
 
-The ``llr_ready`` path into the LLR skid's clock-gate enable misses setup, as top run T31's sign-off also found (-36.7 ps there), and is open. The session reads the kit's own flip-flop views and comes out about 3 ps below sign-off on hold, which gives ``rx_data[104]`` -0.4 ps against sign-off's +2.5 ps and ``llr_ready`` -5.5 ps against -2.5 ps. Hold at FF is judged by sign-off.
+Every port path meets. The session reads the kit's own flip-flop views and leaves 165 drivers without parasitics (full-adder outputs whose nets the SPEF does not hold, and ``htrans[0]``, which drives nothing); setup and hold are judged by sign-off, whose slack group passes on T38.
 
-The engine's ports are budgeted at half the period, 354.5 ps, outside the engine on every input and output. Its pin order, the track of every pin in R0 and MY, and the worst flat slack through each port group in each of the eight placed engines are given in the *Engine Port Budgets and Pin Order* document, which ``make budgets`` writes from flat timing. In flat timing of top run T31 with engine run 33, the lowest setup slack across an engine's edge is 14.8 ps (``llr_valid`` of ``u_eng_3``), and the lowest hold slack is 23.1 ps (``llr_data`` of ``u_eng_0``).
+The engine's ports are budgeted at half the period, 354.5 ps, outside the engine on every input and output. Its pin order, the track of every pin in R0 and MY, and the worst flat slack through each port group in each of the eight placed engines are given in the *Engine Port Budgets and Pin Order* document, which ``make budgets`` writes from flat timing. In flat timing of top run T38 with engine run 38, the lowest setup slack across an engine's edge is 30.1 ps (``u_eng_3``) at SS, and the lowest hold slack is 33.4 ps at FF.
 
 ===========
 5 Resets
@@ -144,7 +144,7 @@ Supply rules for abutment and placement:
 7 Notch
 ==========
 
-The notch is cut from the die itself, so the macro's outline is the L and the notch holds nothing of the macro. ``scripts/check_notch.py`` (``make notch LEVEL=kbd_top``) measures it on the routed DEF, the GDS with the engines merged and the abstract, and fails on any shape in the notch. The figures of top run T31 are given in the following table. Coordinates are in um from the die's south-west corner.
+The notch is cut from the die itself, so the macro's outline is the L and the notch holds nothing of the macro. ``scripts/check_notch.py`` (``make notch LEVEL=kbd_top``) measures it on the routed DEF, the GDS with the engines merged and the abstract, and fails on any shape in the notch. The figures of top run T38 are given in the following table. Coordinates are in um from the die's south-west corner.
 
 ===============================  ======================================================
 Item                             Value
@@ -155,16 +155,16 @@ Rows, cells, pins in the notch   none
 Supply and signal metal          none, on any layer of the DEF or the GDS
 Channel-estimate pins            114 on M6, y 369.168 to 391.696, 72.0 nm inside the
                                  west-facing edge, the lowest 0.888 um above the corner
-Supply straps, west-facing edge  M5 and M6 end 0.684 um short, M3 and M4 1.226 um,
-                                 M7 and M8 3.238 um, M9 6.510 um, M1 and M2 rails
-                                 0.018 um
-Supply straps, south-facing      M6 and M7 end 1.776 um short, M8 6.480 um, M9
+Supply straps, west-facing edge  M5 and M6 end 0.684 um short, M3 and M4 1.226 to
+                                 1.233 um, M7 and M8 1.213 um, M9 3.185 um, M1 and
+                                 M2 rails 0.018 um
+Supply straps, south-facing      M6 ends 1.776 um short, M7 and M8 1.380 um, M9
 edge                             1.000 um, M1 to M5 0.247 to 0.261 um
 Abstract                         no obstruction or pin in the notch, and the M6
                                  strip from every channel-estimate pin to the edge open
 ===============================  ======================================================
 
-The clearance that the channel-estimation block must keep from the notch's edges on each layer is the layer's largest spacing less the distance of the macro's nearest shape from the notch, as given in the following table for top run T31.
+The clearance that the channel-estimation block must keep from the notch's edges on each layer is the layer's largest spacing less the distance of the macro's nearest shape from the notch, as given in the following table for top run T38.
 
 =====  ==================  =============  ================
 Layer  Macro's nearest     Largest        Block's
@@ -172,12 +172,12 @@ Layer  Macro's nearest     Largest        Block's
 =====  ==================  =============  ================
 M1     0.000               0.018          0.018
 M2     0.018               0.018          0
-M3     0.067               0.018          0
-M4     0.096               0.072          0
-M5     0.085               0.072          0
+M3     0.139               0.018          0
+M4     0.144               0.072          0
+M5     0.095               0.072          0
 M6     0.072               0.072          0
 M7     0.090               0.072          0
-M8     none within 2 um    1.0            0
+M8     1.213               1.0            0
 M9     1.000               1.0            0
 =====  ==================  =============  ================
 
