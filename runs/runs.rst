@@ -584,6 +584,16 @@ utilization over the bounding box.
      - 0
      - n/a
      - ``top_closure_t35_t37``
+   * - T38
+     - T37 with 20 ps of setup kept on port ends in the routed mend; flat timing passes; release 1.0
+     - final
+     - +6.6
+     - 0.0
+     - +6.3
+     - 0
+     - 0
+     - n/a
+     - ``top_t38_release``
    * - 13
      - RTL with the read and write chains registered in each pair (34,404 cells), fence of one gate level
      - global route

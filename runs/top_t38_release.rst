@@ -67,3 +67,60 @@ violation. ``make flat`` on T38 with engine run 38, then
 Every engine edge meets in all eight places: setup 30.1 ps at worst
 (``u_eng_3``) and hold 66.3 ps at SS, setup 327.8 ps and hold 33.4 ps at FF.
 The ``llr_ready`` ends read +8.3 ps (``out_free``) and more at SS.
+
+Sign-off's timing of T38 (``signoff run --only slack,electrical,clocks``)
+passed all three groups::
+
+   PASS  electrical   13 of 13 items passed, 816 s
+   PASS  slack        48 of 48 items passed, 818 s
+   PASS  clocks       16 of 16 items passed, 2077 s
+
+4. Engine at the release bars
+=============================
+
+``signoff run signoff/kbd_engine.toml --release`` on engine run 38, rebuilt
+in the same build folder as T38, with no file of the engine changed since
+commit a258ec2::
+
+   PASS  mutants      2 of 2 items passed, 2716 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS kbd_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At the release only the engine's own bench counts for the mutant item: it
+caught 27 of 30 (90%), and 19 of 20 in control logic.
+
+5. Hand-off read as a new user would
+====================================
+
+``make handoff LEVEL=kbd_top RUN='top run T38' ENGINE_RUN='engine run 38'``
+built the top's 18 files, and ``make handoff LEVEL=kbd_engine`` the
+engine's 11, each with its generated manifest. The hand-off checks passed:
+the top's slow views give ``clk`` a minimum period of 702.4 ps and
+``hclk`` 875.2 ps, every port but ``htrans[0]`` and ``test_mode`` (unread by
+rule) has an arc, and the notch check passed on the routed DEF, the merged
+GDS and the abstract. The parasitics of both levels came from sign-off's
+parasitics group run alone (15 and 5 minutes).
+
+``scripts/handoff_session.tcl`` then read only the two hand-off folders and
+the kit's Liberty into ``sta``: the top's netlist, its SPEF and func SDC,
+and the engine's view of the same corner for each engine. Worst slack of
+each port group, in ps:
+
+=========================  ===========  ==========  ==========
+Ports                      Setup, SS    Hold, SS    Hold, FF
+=========================  ===========  ==========  ==========
+``rx_valid``, ``rx_data``  13.2         35.5        29.6
+``ch_valid``, ``ch_data``  11.3         62.7        26.5
+``llr_ready``              11.7         20.3        15.2
+``llr_valid``, ``llr_data``  120.4      126.9       53.9
+AHB-Lite inputs            221.0        87.6        38.7
+AHB-Lite outputs           817.3        137.6       61.1
+=========================  ===========  ==========  ==========
+
+Read with warnings: 165 drivers have no parasitics (full-adder outputs
+whose nets the SPEF does not hold, and ``htrans[0]``, which drives
+nothing). Not read in this session: the top's own Liberty views as a
+macro in a chip-level netlist, the flat netlist with both SPEF files, and
+the GDS; no chip-level router has routed to the channel-estimate pins.
+With the top's folder missing the script fails (exit 1).
