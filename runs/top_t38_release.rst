@@ -107,16 +107,16 @@ the kit's Liberty into ``sta``: the top's netlist, its SPEF and func SDC,
 and the engine's view of the same corner for each engine. Worst slack of
 each port group, in ps:
 
-=========================  ===========  ==========  ==========
-Ports                      Setup, SS    Hold, SS    Hold, FF
-=========================  ===========  ==========  ==========
-``rx_valid``, ``rx_data``  13.2         35.5        29.6
-``ch_valid``, ``ch_data``  11.3         62.7        26.5
-``llr_ready``              11.7         20.3        15.2
-``llr_valid``, ``llr_data``  120.4      126.9       53.9
-AHB-Lite inputs            221.0        87.6        38.7
-AHB-Lite outputs           817.3        137.6       61.1
-=========================  ===========  ==========  ==========
+=============================  ===========  ==========  ==========
+Ports                          Setup, SS    Hold, SS    Hold, FF
+=============================  ===========  ==========  ==========
+``rx_valid``, ``rx_data``      13.2         35.5        29.6
+``ch_valid``, ``ch_data``      11.3         62.7        26.5
+``llr_ready``                  11.7         20.3        15.2
+``llr_valid``, ``llr_data``    120.4        126.9       53.9
+AHB-Lite inputs                221.0        87.6        38.7
+AHB-Lite outputs               817.3        137.6       61.1
+=============================  ===========  ==========  ==========
 
 Read with warnings: 165 drivers have no parasitics (full-adder outputs
 whose nets the SPEF does not hold, and ``htrans[0]``, which drives
