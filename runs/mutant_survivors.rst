@@ -190,7 +190,7 @@ gives no bound, so no port check can see it. No engine runs out of both
 credits, so ``word_ready`` still never falls with a word waiting (mutant 13).
 
 The same check was run once more on the RTL with the rebuilt LLR output
-stage (commit e3b7c36 and later), with this record's benches. The draw moved
+stage (commit f2d57bc and later), with this record's benches. The draw moved
 by one mutant. Survivor 18 of ``kbd_llr_out`` is no longer drawn, and the
 new stage's mutant in its place (``llr_valid | skid_valid`` inverted in the
 skid load) is caught. The other seven stay, as mutants 1, 10, 12, 13, 21

@@ -31,7 +31,7 @@ T37    T36 on engine 38, one more slew repair in the routed repair       -48.2  
 2. Engine runs 37 and 38
 ========================
 
-A ``make signoff`` from an empty build folder at commit 84ad1f4 rebuilt
+A ``make signoff`` from an empty build folder, with engine run 37's scripts, rebuilt
 engine run 37 to the same final DEF as before (MD5 6b900ff1), and its
 sign-off, with the engine bench's new workload run, ended::
 
@@ -117,7 +117,7 @@ with a 10% slew margin.
 6. Top run T37
 ==============
 
-T37 is the top on engine run 38 with the changes above, at commit 4ce890a
+T37 is the top on engine run 38 with the changes above, at commit 2784570
 for its scripts. The routed repair trimmed 226 hold buffers, swapped 274 to
 SLVT and mended 28 ends; the flow ended at +6.6 ps setup and +9.0 ps hold
 with no router violation. SLVT is 11.1% of 65,611 cells. Sign-off's timing
@@ -183,7 +183,7 @@ shift  151    false, hold     removal at the bypassed synchronizer's       2
 =====  =====  ==============  ===========================================  ==========
 
 In all, 446 endpoints in func and 298 in shift, 744 against the 19,666 of
-T31's sign-off; the narrowing is that of commit d02c3c2.
+T31's sign-off; the narrowing is in commit 2784570.
 
 7. Whole sign-off of the top
 ============================
