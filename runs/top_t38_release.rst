@@ -124,3 +124,86 @@ nothing). Not read in this session: the top's own Liberty views as a
 macro in a chip-level netlist, the flat netlist with both SPEF files, and
 the GDS; no chip-level router has routed to the channel-estimate pins.
 With the top's folder missing the script fails (exit 1).
+
+6. Release run: ``make signoff`` from an empty build folder
+===========================================================
+
+A clean clone of commit a258ec2 with ``build`` linked to an empty folder
+ran ``make signoff SIGNOFF_RECORD="kbd_engine kbd_top" THREADS=4``,
+started at 22:59. It rebuilt engine run 38 and top run T38: both final
+DEFs have the same checksums as those of the build in which T38's flat
+timing, hand-off and pictures were made (engine c67ae61b, top 9d899e18).
+Its steps, as ``build/signoff.txt`` gives them::
+
+   PASS  kbd_engine sign-off
+   PASS  kbd_engine floorplan and SLVT share
+   PASS  kbd_engine flow results
+   PASS  kbd_engine scan shift
+   PASS  kbd_engine four-state reset
+
+The engine's sign-off, with ``--record``, ended::
+
+   SIGNOFF PASS kbd_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of engine run 38 in ``runs/signoff.csv``, which
+the run left unchanged.
+
+The top's sign-off started at about 00:33. Every group that had ended when
+the session had to land passed::
+
+   PASS  size         2 of 2 items passed, 77 s
+   PASS  structure    7 of 7 items passed, 86 s
+   PASS  design       14 of 14 items passed, 110 s
+   PASS  placement    4 of 4 items passed, 365 s
+   PASS  equiv        6 of 6 items passed, 407 s
+   PASS  crossings    10 of 10 items passed, 409 s
+   PASS  rtl          7 of 7 items passed, 1994 s
+   PASS  grid         7 of 7 items passed, 2540 s
+   PASS  bench        16 of 16 items passed, 2591 s
+   PASS  coverage     3 of 3 items passed, 2716 s
+   PASS  electrical   13 of 13 items passed, 2819 s
+   PASS  parasitics   3 of 3 items passed, 2821 s
+   PASS  slack        48 of 48 items passed, 2829 s
+   PASS  corners      11 of 11 items passed, 2830 s
+   PASS  macros       7 of 7 items passed, 2927 s
+   PASS  power        4 of 4 items passed, 2933 s
+   PASS  exceptions   3 of 3 items passed, 4322 s
+   PASS  clocks       16 of 16 items passed, 4324 s
+   PASS  constrained  19 of 19 items passed, 4324 s
+   PASS  sdc          23 of 23 items passed, 4331 s
+   PASS  gatesim      24 of 24 items passed, 5116 s
+   PASS  ir           2 of 2 items passed, 5836 s
+   PASS  lvs          7 of 7 items passed, 6549 s
+
+The IR analysis read 6.14 mV (0.88%) on VDD and 6.18 mV (0.88%) on VSS.
+DRC, routing and the mutant check were still running: DRC cuts the merged
+GDS into 969 windows and had read 124 of them, about a fifth of
+the GDS's bytes, after 84 minutes, two at a time. The session had
+to land before they could end, so the top's sign-off has no verdict and
+``runs/signoff.csv`` keeps the top's figures of T31. No DRC of the top has
+ended since T31, before the grid redesign added M8 and M9 straps. At this rate the top's DRC needs
+several hours, which the next whole run must allow for.
+
+``make signoff``'s remaining steps, which follow the top's sign-off, were
+run by hand with the same commands and four threads in the build of the
+same DEFs, the drop at each engine on the release run's own IR analysis
+and the engine's report::
+
+   PASS  kbd_top floorplan and SLVT share
+   PASS  kbd_top flow results
+   PASS  kbd_top scan shift
+   PASS  kbd_top four-state reset
+   PASS  drop at each engine
+   PASS  flat timing
+
+The drop at each engine is at most 1.273% in all (``u_eng_4``: 0.883% of
+the top's and 0.390% of the engine's), against 1.5% and 2.0%. Scan shift
+passed on 40 chains of 239 to 2,621 flops.
+
+During the run a hand-off started in the release build with two threads
+reran the engine's floorplan and placement and the top's placement, since
+the thread count is part of each stage's key. It was stopped within two
+minutes. The top's sign-off had already read its layout and was not
+touched, but that build's engine stages before the tree no longer match
+its later ones, so the hand-off of this release was collected from the
+build with the same final DEFs (section 5).

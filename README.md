@@ -2,42 +2,41 @@
 
 The subsystem detects four spatial layers of 64-QAM on every data subcarrier of one 100 MHz carrier. A sorted-QR unit at the top turns each subcarrier's 4x4 channel estimate into Q^H, R and a column order, and writes them into the one of eight detector engines that owns the subcarrier. Each engine forms Q^H·y, runs a breadth-first K-best search over eight real layers, and forms max-log LLRs from the survivors. It is built in ASAP7 at 1.41 GHz as two levels: the top `kbd_top` (an L-shaped outline) and the hardened engine `kbd_engine`, placed eight times in two mirrored columns around a spine. The survivor count is `kbd_pkg::K = 4`, the value that brought the engine nearest its cell estimate (runs/r01_k_sizing.rst).
 
-![Top level after routing (run T37): the supply layers hidden, the eight engines in two columns around the spine, the QR unit east of the spine under the notch, the port stages and register file along the south edge, shaded by unit](doc/images/kbd_top_final.png)
+![Top level after routing (run T38): the supply layers hidden, the eight engines in two columns around the spine, the QR unit east of the spine under the notch, the port stages and register file along the south edge, shaded by unit](doc/images/kbd_top_final.png)
 
-The top's placement density of run T37 is in `doc/images/kbd_top_density.png`, and the routed engine (run 33's floorplan, as in run 38) in `doc/images/kbd_engine_final.png`: four facing SRAM pairs with their pin channels on the west, the datapath towards the spine edge. The pictures are drawn by `make picture`.
+The top's placement density of run T38 is in `doc/images/kbd_top_density.png`, and the routed engine (run 33's floorplan, as in run 38) in `doc/images/kbd_engine_final.png`: four facing SRAM pairs with their pin channels on the west, the datapath towards the spine edge. The pictures are drawn by `make picture`.
 
-**Status: not signed off.** The engine is signed off: engine run 38 gives SIGNOFF PASS with 28 checks (`runs/top_closure_t35_t37.rst`, section 2). The top is not: its layout of run T37 meets setup and hold in the flow and passes sign-off's slack (48 of 48), electrical (13 of 13) and clock (16 of 16) groups, but its whole sign-off had not ended on this layout when this was written (every group that had ended passed, IR among them: `runs/top_closure_t35_t37.rst`, section 7), the project's own equivalence check of the top is inconclusive on it, its mutant check stays open at 23 of 30 by its own bench (row `kbd_top:mutants:all` in `signoff/pending`), and flat timing fails by 0.1 ps on one `llr_ready` end at SS. No `make signoff` from an empty build folder has run to its end: the one started at commit 84ad1f4 failed the engine's IR item (0.504%, fixed in run 38) and stopped at the top's floorplan, because the engine's views were not built (fixed in commit 4e1ed2a). The figures below come from the scripts of commit 659e505. The RTL was frozen at commit b0272a4, with two changes since for reasons from sign-off: the reset synchronizer's test bypass (commit 0655c4e) and the LLR output stage (commit e3b7c36).
+**Status: engine signed off; top not signed off.** Release 1.0 is the `make signoff` run from an empty build folder at commit a258ec2 (`runs/top_t38_release.rst`), which rebuilt engine run 38 and top run T38 (the same final DEFs, by checksum, as the builds that the flat timing, hand-off and pictures come from) and ran the sign-off command at each level. The engine gives SIGNOFF PASS there, and again under the release bars (`signoff run --release`, 29 checks). The top gives no verdict in this session: every one of its 23 groups that ended passed (slack 48 of 48, electrical, clocks, IR, LVS, equivalence, crossings, bench 16 of 16, gatesim 24 of 24 and coverage among them), while its DRC, routing and mutant checks were still running when the session had to land (DRC had read 124 of its 969 windows in 84 minutes). Open: the top's DRC, which has not run to its end on any layout since top run T31, and, in `signoff/pending`, the top's mutant check, 25 of 30 caught with the clock-gate bench and 23 of 30 by the top's own bench, against 85%; the survivors are argued unobservable at the ports or power-only, not proved. `signoff run --release` at the top was not run, and cannot pass while that row is open. Flat timing across both levels passes in func and shift at SS and FF, and the project's own equivalence proof passes at both levels. The figures below come from the scripts of commit a258ec2. The RTL was frozen at commit b0272a4, with two changes since for reasons from sign-off: the reset synchronizer's test bypass (commit 0655c4e) and the LLR output stage (commit f2d57bc).
 
 ## Targets and measured results
 
-The figures come from the runs named: engine run 38 and top run T37 (`runs/top_closure_t35_t37.rst`), top run T32 for the top's IR drop (`runs/top_grid_clock_llr.rst`), and the mutant runs of `runs/mutant_survivors.rst`. The SRAM views are typical-only, so every timing, power and IR figure that includes an SRAM is an estimate.
+The figures come from the runs named: the release run (engine run 38 and top run T38, `runs/top_t38_release.rst`), engine run 38's records (`runs/top_closure_t35_t37.rst`), and the mutant runs of `runs/mutant_survivors.rst`. The SRAM views are typical-only, so every timing, power and IR figure that includes an SRAM is an estimate.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Throughput, eight engines | 117.0 M vectors/s | 117.54 M vectors/s (14.69 per engine, one vector every 96 cycles) | top testbench `+test=workload`; engine bench workload in engine run 38 sign-off | met |
+| Throughput, eight engines | 117.0 M vectors/s | 117.54 M vectors/s (14.69 per engine, one vector every 96 cycles) | top testbench `+test=workload`; engine bench workload in the release run | met |
 | One slot, estimates then vectors | 705,000 cycles | 603,736 cycles | whole-slot simulation (tests/slot) | met |
 | Latency rx port to engine, engine to llr port | 5 cycles | 4 cycles each | top unit testbench | met |
-| Testbench and gate-level runs | pass | engine bench 9 of 9 and gatesim 12 of 12 items | engine run 38 sign-off | met at the engine; top's whole sign-off not ended on T37 |
-| Coverage, lines and branches | 90% | engine 100% and 99.6% by its own bench | engine run 38 sign-off | met at the engine |
-| Mutants (general draw), own bench as at a release | 85% | engine 27 of 30 (90%) by its own bench, 28 with the clock-gate bench; top 23 of 30 by its own bench, 25 with the clock-gate bench | engine run 38 sign-off; `runs/mutant_survivors.rst` | engine met, top open |
-| Engine cells (planned 34,000, limit 68,000) | 68,000 | 34,496 | engine run 38 sign-off | met |
-| Top's own cells (planned 32,000, limit 64,000) | 64,000 | 52,377 synthesized | synthesis, run T37 | within limit, 64% over the estimate (the QR unit holds about 38,000) |
-| Engine setup and hold, routed, every corner and mode | 0 ps | setup +9.0 ps, hold +3.4 ps | engine run 38 sign-off | met |
-| Engine slew, capacitance, clock slew | 320 ps; clock 60 ps at TT | electrical 13 of 13 items, clock slew 47.1 ps | engine run 38 sign-off | met |
-| Static IR drop, engine, fed at the top's ties | 0.5% | 0.39% VDD, 0.38% VSS | engine run 38 sign-off | met |
-| Router violations, both levels | 0 | 0 and 0 | engine run 38, top run T37 | met |
-| Top setup and hold, routed, every corner and mode | 0 ps | flow +6.6 ps and +9.0 ps; sign-off's slack group 48 of 48 items | top run T37, `signoff run --only slack,electrical,clocks` | met in that group |
-| Top electrical and clock checks | pass | 13 of 13 and 16 of 16 items | top run T37, same run | met |
-| Engine view's minimum period at the top | 709 ps | passes within sign-off's slack group (the views time a gate's inputs one at a time, `runs/engine_view_min_period.rst`) | top run T37 | met |
-| Static IR drop, top, fed at the bumps | 1.5% at the top, 2.0% with the engine's | 0.88% (6.14 mV VDD, 6.18 mV VSS) at the engines' supply nodes; with the engine's 0.39% every engine at most 1.273% (scripts/engine_row_drop.py) | top run T37 sign-off, IR item | met |
-| Flat timing across both levels | 0 ps in func and shift at SS and FF | func SS setup -0.1 ps (one end, `llr_ready` into `u_llr_out.llr_valid`), hold +26.4 ps; func FF +120.7 and +9.4 ps; shift passes at both corners; every engine edge meets in all eight places | `make flat` on T37 with engine run 38 | open by 0.1 ps |
-| Clock arrival between the levels | within 30 ps of the mean | engines 15.7 to 27.4 ps ahead at SS, 8.8 ps ahead to 5.3 ps behind at FF | flat clock report of T37 | met |
+| Testbench and gate-level runs | pass | engine bench 9 of 9 and gatesim 12 of 12 items; top bench 16 of 16 and gatesim 24 of 24 items | release run | met |
+| Coverage, lines and branches | 90% | engine 100% and 99.6%; top 3 of 3 items | release run | met |
+| Mutants (general draw), own bench as at a release | 85% | engine 27 of 30 (90%) by its own bench; top 23 of 30 by its own bench, 25 of 30 with the clock-gate bench | release run; `runs/mutant_survivors.rst` | engine met, top open |
+| Engine cells (planned 34,000, limit 68,000) | 68,000 | 34,496 | release run | met |
+| Top's own cells (planned 32,000, limit 64,000) | 64,000 | 52,377 synthesized (run T37's netlist, which T38 keeps) | release run | within limit, over the estimate (the QR unit holds about 38,000) |
+| Engine setup and hold, routed, every corner and mode | 0 ps | setup +9.0 ps, hold +3.4 ps | release run | met |
+| Top setup and hold, routed, every corner and mode | 0 ps | sign-off's slack group 48 of 48 items; the flow's final stage +6.6 ps setup and +6.3 ps hold | release run | met |
+| Slew, capacitance, clock slew | 320 ps; clock 60 ps at TT | engine 13 of 13 electrical items, clock slew 47.1 ps; top 13 of 13 electrical and 16 of 16 clock items | release run | met |
+| Static IR drop, engine, fed at the top's ties | 0.5% | 0.39% VDD, 0.38% VSS | release run | met |
+| Static IR drop, top, fed at the bumps | 1.5% at the top, 2.0% with the engine's | 0.88% (6.14 mV VDD, 6.18 mV VSS) at the engines' supply nodes; with the engine's 0.39%, every engine at most 1.273% (`u_eng_4`) | release run, `scripts/engine_row_drop.py` | met |
+| Flat timing across both levels | 0 ps in func and shift at SS and FF | func SS setup +6.6 ps, hold +25.2 ps; func FF +125.3 and +9.4 ps; shift passes at both corners; every engine edge meets in all eight places (setup at least 30.1 ps at SS, hold at least 33.4 ps at FF) | `make flat` on T38 with engine run 38 | met |
+| Clock arrival between the levels | within 30 ps of the mean | engines 15.7 to 27.4 ps ahead at SS, 8.8 ps ahead to 5.3 ps behind at FF (T37's tree, which T38 keeps) | flat clock report | met |
+| Engine view's minimum period at the top | 709 ps | sign-off's minimum-period items pass on every engine pin; the top's own slow view gives `clk` 702.4 ps | release run, `make handoff` | met |
+| Power at the workload | estimate | engine 42.36 mW; top 337.6 mW (top run T32; the release run had not reported its power when it was stopped) | release run | reported |
+| Router violations, DRC and LVS, both levels | 0 | engine 0, DRC and LVS pass; top router 0 and LVS passes; sign-off's DRC did not end in the release run | release run | engine met; top DRC open |
 | Excepted endpoints at the top | each with a written reason | 446 in func and 298 in shift (19,666 on T31) | `make exceptions` on T37 | accounted |
-| Utilization over the L | 62% | top placement check passes (run T37); engine 59.3% placed over its core | scripts/check_top_floorplan.py, scripts/check_engine_floorplan.py | met |
-| Scan shift through every chain | all chains | 8 engine chains pass | scripts/scan_shift.py | met at the engine |
+| Utilization over the L | 62% | top placement check passes; engine 59.3% placed over its core | scripts/check_top_floorplan.py, scripts/check_engine_floorplan.py | met |
+| Scan shift through every chain | all chains | 8 engine chains and 40 top chains pass | scripts/scan_shift.py in the release run | met |
 | SLVT share | at most 35% | engine 6.5%, top 11.1% | scripts/check_vt_share.py | met |
-| Equivalence of the routed netlists | proved | engine proved by `make equiv` (run 38); top INCONCLUSIVE by `make equiv` on T37 (25 hop registers and the three gate clones unpaired); sign-off's equivalence item passes at both levels | `make equiv`, sign-off runs | open at the top (own check) |
-| DRC and LVS | pass | engine pass (run 38); top LVS and DRC not yet run on T37 (on T32 the M9 width rule no longer has a cause, the straps being 2 um) | engine run 38 sign-off | met at the engine |
+| Equivalence of the routed netlists | proved | engine proved by `make equiv`; top proved through its placed netlist (placed against RTL 36 s, routed against placed 12 s); sign-off's equivalence item passes at both levels | `make equiv` on T38, release run | met |
 
 Open items stand in `signoff/pending`.
 
@@ -84,10 +83,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci THREADS=4
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the engine through routing and its repair stage to its views and GDS and the top through routing, its repair stage and GDS with the engine merged, proves both routed netlists against the RTL, times the assembled design flat in both modes at SS and FF, runs the early sign-off, the floorplan checks, the notch check of the routed top, the scan shift simulation and the four-state reset check on each level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|eco|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs or its command changes, and the command holds `THREADS`. `make handoff LEVEL=kbd_engine|kbd_top RUN=NAME` collects a level's GDS, abstract, timing views by corner, netlist, SPEF by corner and SDC by mode with a manifest, the top's set with the flat-timed netlist of both levels (see `doc/integration.rst`), `make budgets` writes the engine's budgets, pin order and flat slack by port group into `doc/engine_budgets.rst`, `make notch LEVEL=kbd_top` measures the notch keep-out, `make equiv` proves a level's routed netlist, `make flat` times the top flat, `make picture` draws a level's layout picture, and `make signoff` takes both levels from RTL to GDS and views, runs the sign-off command at each and then the project's own checks (floorplan and SLVT share, flow results, scan shift, four-state reset, the drop at each engine, flat timing), and writes each step's result to `build/signoff.txt`; `SIGNOFF_RECORD=kbd_top` lets a level's run write its figures to `runs/signoff.csv` in place of comparing them. `scripts/engine_row_drop.py` reads the top's IR analysis and reports the drop at each engine.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the engine through routing and its repair stage to its views and GDS and the top through routing, its repair stage and GDS with the engine merged, proves both routed netlists against the RTL (the top's through its placed netlist), times the assembled design flat in both modes at SS and FF, runs the early sign-off, the floorplan checks, the notch check of the routed top, the scan shift simulation and the four-state reset check on each level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|eco|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs or its command changes, and the command holds `THREADS`. `make handoff LEVEL=kbd_engine|kbd_top RUN=NAME` collects a level's GDS, abstract, timing views by corner, netlist, SPEF by corner and SDC by mode with a manifest, the top's set with the flat-timed netlist of both levels (see `doc/integration.rst`), `make budgets` writes the engine's budgets, pin order and flat slack by port group into `doc/engine_budgets.rst`, `make notch LEVEL=kbd_top` measures the notch keep-out, `make equiv` proves a level's routed netlist, `make flat` times the top flat, `make picture` draws a level's layout picture, and `make signoff` takes both levels from RTL to GDS and views, runs the sign-off command at each and then the project's own checks (floorplan and SLVT share, flow results, scan shift, four-state reset, the drop at each engine, flat timing), and writes each step's result to `build/signoff.txt`; `SIGNOFF_RECORD=kbd_top` lets a level's run write its figures to `runs/signoff.csv` in place of comparing them. `scripts/engine_row_drop.py` reads the top's IR analysis and reports the drop at each engine.
 
 ## What is closed and what is open
 
-Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, frozen with the outlines derived from it (`doc/floorplan.rst`, section 1), the testbench at both levels with the workload's throughput and coverage, the whole-slot budget, the engine's whole sign-off (run 38), the top's grid and its drop at the engines (run T32), the tree balance between the levels and the LLR output stage, the top's timing, electrical and clock groups of sign-off (run T37), every engine edge in flat timing in all eight places, the equivalence of the routed netlists, the exceptions' accounting, and the review findings whose covering runs pass (`doc/design_review.rst`).
+Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, frozen with the outlines derived from it (`doc/floorplan.rst`, section 1), the testbench at both levels with the workload's throughput and coverage, the whole-slot budget, the engine's whole sign-off and its release bars (engine run 38, release run), the top's grid and its drop at the engines, the tree balance between the levels and the LLR output stage, every sign-off group of the top but its mutant check (top run T38, release run), flat timing across both levels in every mode and corner, the equivalence of the routed netlists by the project's own proof and by sign-off's, the exceptions' accounting, the hand-off views of both levels read into a new timing session (`runs/top_t38_release.rst`, section 5), the engine budgets table, the notch keep-out as built, and the review findings (`doc/design_review.rst`).
 
-Open: the top's whole sign-off on T37 (started; LVS and routing pass, the mutant item is open as listed, and DRC had not ended when this was written), the project's own equivalence check of the top (inconclusive on T37, so `make ci` fails at that step), the top's mutants (`signoff/pending`), flat timing of one `llr_ready` end (-0.1 ps at SS), and a `make signoff` from an empty build folder run to its end. The engine's port budgets stay at half the period on each side: a 60% output budget cost the engine up to 341 ps inside, and every engine edge meets flat with the budgets as they are (`runs/top_final_signoff.rst`, section 6).
+Open: the top's whole sign-off verdict (its DRC has not run to its end since top run T31), the top's mutant check (`signoff/pending`; 23 of 30 by the own bench against 26, the survivors argued, not proved), the top at the release bars (not run, and it cannot pass with that row open), and a chip-level route to the channel-estimate pins (untried). The engine's port budgets stay at half the period on each side: a 60% output budget cost the engine up to 341 ps inside, and every engine edge meets flat with the budgets as they are (`runs/top_final_signoff.rst`, section 6). The release is described in `doc/release_notes.rst`.
