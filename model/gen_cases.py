@@ -350,6 +350,13 @@ def run_pressure(k):
         case.vector(subcarrier, 2, 4, 6)
     for subcarrier in ordered:
         case.vector(subcarrier, 3, rng.randrange(7), 6)
+
+    # a set for engine 5 right behind a vector for it, so that the set
+    # opens as soon as that engine's channel read is acknowledged
+    case.vector(owned[0], 4, 4, 6)
+    case.channel_set(owned[:8], 40)
+    for subcarrier in owned[:8]:
+        case.vector(subcarrier, 4, rng.randrange(7), 6)
     return case
 
 

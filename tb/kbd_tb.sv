@@ -35,6 +35,9 @@ module kbd_tb;
   // a vector may still be taken in cycles n to n + 2 of a set request
   localparam int  SET_REQUEST_CYCLES = 3;
 
+  // the QR unit takes one matrix every 16 cycles
+  localparam int  MATRIX_CYCLES = 16;
+
   // Cycles without work after which every gated clock of the core must be
   // stopped, with room for added pipeline stages
   localparam int  QUIET_AFTER_CYCLES = 100;
@@ -328,6 +331,50 @@ module kbd_tb;
   real    measure_start_ns    = 0.0;
   real    measure_end_ns      = 0.0;
 
+  // Matrix rate of a set whose columns are offered back to back. The check
+  // of a set stops at the first cycle without a column offered, at a
+  // malformed matrix, and while run is 0 or rst_n is low.
+  logic   control_run         = 1'b1;
+  logic   rate_check_on       = 1'b0;
+  longint set_first_cycle     = 0;
+  int     set_beats           = 0;
+  int     matrix_subcarrier   = 0;
+  int     rate_sets           = 0;
+  int     rate_matrices       = 0;
+  int     rate_margin         = MATRIX_CYCLES;
+
+  function automatic void check_matrix_rate();
+    int matrix;
+    int margin;
+    if (!port_set_open) begin
+      rate_check_on   = control_run;
+      set_first_cycle = cycle;
+      set_beats       = 0;
+    end
+    if (ch_column(ch_data) != set_beats % 4 ||
+        (set_beats % 4 != 0 && ch_subcarrier(ch_data) != matrix_subcarrier)) begin
+      rate_check_on = 1'b0;
+    end
+    matrix_subcarrier = ch_subcarrier(ch_data);
+
+    if (rate_check_on && set_beats > 0 && set_beats % 4 == 0) begin
+      matrix = set_beats / 4;
+      margin = int'(set_first_cycle + longint'(MATRIX_CYCLES * matrix) - cycle);
+      if (matrix == 1) begin
+        rate_sets++;
+      end
+      rate_matrices++;
+      if (margin < rate_margin) begin
+        rate_margin = margin;
+      end
+      if (margin < 0) begin
+        fail($sformatf("matrix %0d of a set (subcarrier %0d) taken %0d cycles after the set's first column, later than %0d per matrix",
+                       matrix, matrix_subcarrier, cycle - set_first_cycle, MATRIX_CYCLES));
+      end
+    end
+    set_beats++;
+  endfunction
+
   always @(posedge clk) begin
     logic  same_side;
     string taken_side;
@@ -366,6 +413,14 @@ module kbd_tb;
       if (!hresetn) begin
         vectors_in_fabric_reset++;
       end
+    end
+
+    // matrix rate, before the set state moves
+    if (rst_n !== 1'b1 || !control_run || (port_set_open && !ch_valid)) begin
+      rate_check_on = 1'b0;
+    end
+    if (judging && ch_valid && ch_ready === 1'b1) begin
+      check_matrix_rate();
     end
 
     // a set opens with any column and closes with a last mark
@@ -432,6 +487,8 @@ module kbd_tb;
              u_rx.transferred, u_score.received, u_score.matched, unchecked_vectors, u_score.flushed);
     $display("uncontended latency %0d to %0d cycles over %0d vectors, limit %0d",
              u_latency.minimum, u_latency.maximum, u_latency.samples, LATENCY_LIMIT);
+    $display("matrix rate checked on %0d matrices in %0d sets, least margin %0d cycles",
+             rate_matrices, rate_sets, rate_margin);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -489,6 +546,7 @@ module kbd_tb;
 
   task automatic fabric_reset(int cycles, real phase_ns);
     u_ahb.fabric_reset(cycles, phase_ns);
+    control_run = 1'b1;
     $display("fabric reset of %0d cycles released at %0.3f ns", cycles, $realtime);
   endtask
 
@@ -568,6 +626,9 @@ module kbd_tb;
 
   task automatic write_register(logic [11:0] address, logic [31:0] value);
     logic error;
+    if (address == REG_CTRL) begin
+      control_run = value[0];
+    end
     u_ahb.write(address, value, error);
     if (error) begin
       fail($sformatf("write of 0x%03h gave an ERROR response", address));

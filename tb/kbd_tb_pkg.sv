@@ -13,6 +13,8 @@ package kbd_tb_pkg;
   localparam int RX_W           = 116;
   localparam int RX_SUBC_LSB    = 96;
   localparam int CH_W           = 112;
+  localparam int CH_SUBC_LSB    = 96;
+  localparam int CH_COLUMN_LSB  = 108;
   localparam int CH_LAST_BIT    = 111;
   localparam int LLR_W          = 160;
   localparam int LLR_SUBC_LSB   = 144;
@@ -145,6 +147,14 @@ package kbd_tb_pkg;
 
   function automatic int rx_subcarrier(logic [RX_W-1:0] word);
     return int'(word[RX_SUBC_LSB +: 12]);
+  endfunction
+
+  function automatic int ch_subcarrier(logic [CH_W-1:0] word);
+    return int'(word[CH_SUBC_LSB +: 12]);
+  endfunction
+
+  function automatic int ch_column(logic [CH_W-1:0] word);
+    return int'(word[CH_COLUMN_LSB +: 2]);
   endfunction
 
   function automatic string llr_text(logic [LLR_W-1:0] word);
