@@ -16,7 +16,7 @@ include tools/flow.mk
 
 .PHONY: ci ci-bench ci-engine ci-top all synth floorplan pdn place cts route eco final views gds \
         sram-views checks early equiv flat budgets mode-sdc parasitics handoff notch picture ir-estimate \
-        exceptions signoff signoff-level clean-level help
+        exceptions formal signoff signoff-level clean-level help
 .DEFAULT_GOAL := help
 
 help:
@@ -26,6 +26,7 @@ help:
 	@echo "make budgets RUN=NAME ENGINE_RUN=NAME, after make flat"
 	@echo "make handoff LEVEL=kbd_top RUN=NAME ENGINE_RUN=NAME"
 	@echo "make exceptions"
+	@echo "make formal (proofs of the top's mutant survivors)"
 	@echo "make signoff (both levels, with the project's own checks)"
 
 # ============================================================================
@@ -411,6 +412,11 @@ LEVEL_MAKE = env -u BUILD_DIR -u RTL_FILES -u SDC_FILE -u STAGE_INPUTS $(MAKE)
 ci-bench:
 	signoff run signoff/kbd_engine.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench_engine
 	signoff run signoff/kbd_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/bench_top
+	BUILD=$(CI_DIR)/formal tests/formal/run_proofs.sh
+
+# Proofs that the top's mutant survivors change no output that is read
+formal:
+	tests/formal/run_proofs.sh
 
 ci-engine:
 	$(LEVEL_MAKE) views gds checks early LEVEL=kbd_engine
