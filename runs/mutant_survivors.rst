@@ -250,3 +250,15 @@ each from three random starts and from all ones) on a fresh synthesized
 netlist of the engine with ``--only gatesim``. The item of the routed
 netlist failed because that build folder held no layout, so the new bench
 has not been run on the routed netlist yet.
+
+6. Later findings
+=================
+
+The top's bench and the proofs that followed this record are in
+``runs/top_t38_drc_mutants.rst``, section 4. They correct section 3 on one
+point: the late QR credit described there for survivors 13 and 28 does not
+occur. A QR credit comes back 13 cycles after its word in every run of the
+bench, and no QR write waits for a read. Survivors 1, 10, 12, 21 and 23
+are now proved, at the smallest module that holds each argument, to change
+nothing that the rest of the design reads (``make formal``). Survivors 13 and 28 keep
+the argument, without a proof.
