@@ -17,16 +17,16 @@ kbd_engine,wire_length_um,333965
 kbd_top,bench_mvectors_per_s,117.54
 kbd_top,bench_steady_end_ns,4092
 kbd_top,bench_steady_start_ns,1913.9
-kbd_top,cell_area_um2,12848.8
+kbd_top,cell_area_um2,12749.8
 kbd_top,core_area_um2,480887
 kbd_top,die_area_um2,481346
-kbd_top,excepted_endpoints,19666
-kbd_top,exceptions,12
-kbd_top,hold_slack_ns,-0.004236
+kbd_top,excepted_endpoints,744
+kbd_top,exceptions,13
+kbd_top,hold_slack_ns,0.013664
 kbd_top,max_delays_ns,0.709
 kbd_top,period_ns,0.709
-kbd_top,power_mw,336.79
-kbd_top,setup_slack_ns,-0.036678
-kbd_top,synth_cells,52689
-kbd_top,timed_endpoints,103871
-kbd_top,wire_length_um,1.2936e+06
+kbd_top,power_mw,358.796
+kbd_top,setup_slack_ns,0.010181
+kbd_top,synth_cells,52369
+kbd_top,timed_endpoints,103875
+kbd_top,wire_length_um,1.335e+06
