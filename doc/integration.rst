@@ -130,7 +130,7 @@ VDD bumps                    (25 + 50i, 25 + 50j) um, 167 feed the macro
 VSS bumps                    (50 + 50i, 50 + 50j) um, 156 feed the macro
 ===========================  ============================================
 
-The power at the sustained workload, with activity from the testbench's workload run, is 42.36 mW for each engine (engine run 38) and 337.6 mW for the whole macro (top run T32, the last top run whose power was read by a whole sign-off); at 0.7 V that is about 0.48 A on each rail, drawn almost evenly over the eight engine rows. Both figures rest on the SRAMs' typical-only views and are estimates.
+The power at the sustained workload, with activity from the testbench's workload run, is 42.36 mW for each engine (engine run 38) and 358.8 mW for the whole macro (top run T38, sign-off's power group on the routed layout); at 0.7 V that is about 0.51 A on each rail, drawn almost evenly over the eight engine rows. Both figures rest on the SRAMs' typical-only views and are estimates.
 
 The static IR-drop limit of 2% per rail at 0.7 V is shared between the levels inside the macro, as the *Specification*, section 8 gives: the engine takes at most 0.5% and the top at most 1.5%, measured from ideal sources at the bump footprints. Measured, the engine's own drop is 0.39% on VDD and 0.38% on VSS (engine run 38), and the top's 0.88% at the engines' supply nodes (6.14 mV on VDD and 6.18 mV on VSS, in the release run of top run T38), so every engine stands at most at 1.273% in all (``scripts/engine_row_drop.py``). The drop of the chip's own bump array, package and board comes on top of those figures and is the chip's to budget: the macro assumes that every bump of its pattern is held at the nominal voltage.
 

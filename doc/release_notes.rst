@@ -10,7 +10,7 @@ Release Notes
 1 Release 1.0
 =================
 
-Release 1.0 of ``kbd_top``, the K-best soft-output MIMO detector subsystem, with its eight ``kbd_engine`` macros, is the design at commit a258ec2. ``make signoff`` ran once from a clean clone of that commit into an empty build folder, with four threads, and rebuilt both levels from the RTL to GDS and views: engine run 38 and top run T38. Its final databases are the same, by checksum of the final DEF, as those of the builds from which the hand-off views, flat timing and pictures of this release were taken. The commits after a258ec2 change only records, documents, pictures and generated tables. The run is recorded in ``runs/top_t38_release.rst``, section 6.
+Release 1.0 of ``kbd_top``, the K-best soft-output MIMO detector subsystem, with its eight ``kbd_engine`` macros, is the design at commit a258ec2. ``make signoff`` ran once from a clean clone of that commit into an empty build folder, with four threads, and rebuilt both levels from the RTL to GDS and views: engine run 38 and top run T38. Its final databases are the same, by checksum of the final DEF, as those of the builds from which the hand-off views, flat timing and pictures of this release were taken. The commits after a258ec2 change only records, documents, pictures and generated tables. The run is recorded in ``runs/top_t38_release.rst``, section 6. The top's groups that had not ended in that run (DRC, routing, power and the mutant check) were run afterwards on the same layout, and both levels' hand-off was built again from a fresh clone (``runs/top_t38_drc_mutants.rst``).
 
 ============================
 2 What Is Signed Off
@@ -24,7 +24,8 @@ kbd_engine floorplan and SLVT share    pass
 kbd_engine flow results                pass
 kbd_engine scan shift                  pass, 8 chains
 kbd_engine four-state reset            pass
-kbd_top sign-off                       no verdict: 23 groups passed, DRC, routing and mutants not ended
+kbd_top sign-off                       no verdict from one run: 23 groups passed, then DRC,
+                                       routing and power passed alone, mutants open
 kbd_top floorplan and SLVT share       pass (SLVT 11.1%), run by hand
 kbd_top flow results                   pass, run by hand
 kbd_top scan shift                     pass, 40 chains, run by hand
@@ -33,7 +34,7 @@ drop at each engine                    pass, at most 1.273% in all, run by hand
 flat timing                            pass, run by hand
 =====================================  =====================================================
 
-The engine gives SIGNOFF PASS in the release run and under the release bars (``signoff run signoff/kbd_engine.toml --release``: SIGNOFF PASS, 29 checks, on the same layout). The top's sign-off had no verdict when this release was landed: every one of its groups that had ended passed (23, among them slack 48 of 48 items, electrical, clocks, IR at 0.88% on each rail, LVS, equivalence, crossings, bench 16 of 16 and gatesim 24 of 24), while its DRC, routing and mutant checks were still running. The steps after the top's sign-off were run by hand with the same commands on the same layouts. The top is therefore not signed off in this release.
+The engine gives SIGNOFF PASS in the release run and under the release bars (``signoff run signoff/kbd_engine.toml --release``: SIGNOFF PASS, 29 checks, on the same layout). The top's sign-off had no verdict when the release run was landed: every one of its groups that had ended passed (23, among them slack 48 of 48 items, electrical, clocks, IR at 0.88% on each rail, LVS, equivalence, crossings, bench 16 of 16 and gatesim 24 of 24), while its DRC, routing and mutant checks were still running. On the same layout, DRC then passed alone (no marker outside the stock rules on 969 windows), and routing (6 of 6 items) and power (358.8 mW) passed in one run with the mutant check, which stays open. The steps after the top's sign-off were run by hand with the same commands on the same layouts. The top is therefore not signed off in this release.
 
 Flat timing of the top with the engine's netlist and parasitics in all eight places passes in func and shift at SS and FF: setup +6.6 ps and hold +25.2 ps at SS, hold +9.4 ps at FF, and every engine edge meets with at least 30.1 ps of setup and 33.4 ps of hold. The routed netlists of both levels are proved equal to the RTL by the project's own equivalence step (the top through its placed netlist), besides sign-off's own equivalence item.
 
@@ -44,16 +45,19 @@ Flat timing of the top with the engine's netlist and parasitics in all eight pla
 =============================  ==============================================================
 Item                           Figure and cause
 =============================  ==============================================================
-``kbd_top:mutants:all``        25 of 30 drawn mutants caught with the clock-gate
-                               bench, 23 by the top's own bench, against 85%; the
-                               survivors are argued unobservable at the ports or
-                               power-only (``runs/mutant_survivors.rst``), not proved
-Top DRC                        sign-off's DRC of the top did not end in the release run
-                               (124 of 969 windows read in 84 minutes); no DRC of the
-                               top has ended since top run T31
+``kbd_top:mutants:all``        25 of 30 drawn mutants caught with the clock-gate bench, 23
+                               by the top's own bench, against 85%. Sign-off does not try
+                               its proof of the survivors on a design this large, so none
+                               is replaced (a ``tool:`` row). ``make formal`` proves five
+                               survivors unobservable, and the other two are argued
+                               unreachable (``runs/top_t38_drc_mutants.rst``, section 4)
+Top in one whole run           every group has passed on T38, but over several runs. A whole
+                               run with DRC is estimated at five to six hours at four cores
+                               (one at twelve ran out of memory), more than the session had
+                               left
 Top at the release bars        ``signoff run signoff/kbd_top.toml --release`` was not run: a
-                               release allows no open item, so it cannot pass while the rows
-                               above stand.
+                               release allows no open item, so it cannot pass while the
+                               mutant row stands.
 =============================  ==============================================================
 
 Every timing, power and IR figure that includes an SRAM rests on the SRAMs' typical-only views and is an estimate. No chip-level router has routed to the channel-estimate pins in the notch.
@@ -62,4 +66,4 @@ Every timing, power and IR figure that includes an SRAM rests on the SRAMs' typi
 4 Hand-off Views
 ========================
 
-``make handoff LEVEL=kbd_engine RUN='engine run 38'`` and ``make handoff LEVEL=kbd_top RUN='top run T38' ENGINE_RUN='engine run 38'`` collect each level's views into ``build/LEVEL/handoff`` with a generated ``MANIFEST.txt``, which names each file, its kind, corner and mode, the run and the commit of the stage that wrote it, and its checksum. The *Integration Notes*, section 8, list the files. The top's set has 18 files: the GDS with the engines merged, the abstract with the L outline and the notch open, Liberty at SS, TT and FF in func and in shift, the routed netlist, the flat-timed netlist of both levels, the SPEF of both levels at each corner as sign-off extracts them, and the SDC of each mode. The engine's set has 11. Read into a new timing session with ``scripts/handoff_session.tcl``, the top's hand-off meets every port budget at SS and FF (``runs/top_t38_release.rst``, section 5).
+``make handoff LEVEL=kbd_engine RUN='engine run 38'`` and ``make handoff LEVEL=kbd_top RUN='top run T38' ENGINE_RUN='engine run 38'`` collect each level's views into ``build/LEVEL/handoff`` with a generated ``MANIFEST.txt``, which names each file, its kind, corner and mode, the run and the commit of the stage that wrote it, and its checksum. The *Integration Notes*, section 8, list the files. The top's set has 18 files: the GDS with the engines merged, the abstract with the L outline and the notch open, Liberty at SS, TT and FF in func and in shift, the routed netlist, the flat-timed netlist of both levels, the SPEF of both levels at each corner as sign-off extracts them, and the SDC of each mode. The engine's set has 11. Read into a new timing session with ``scripts/handoff_session.tcl``, the top's hand-off meets every port budget at SS and FF (``runs/top_t38_release.rst``, section 5). From a fresh clone of commit cb1e0f8 into an empty build folder, ``make handoff`` built both levels to the same final DEFs and the same netlist, abstract, Liberty and SDC files, and the new timing session gave the same port slacks (``runs/top_t38_drc_mutants.rst``, section 6).
