@@ -34,7 +34,7 @@ drop at each engine                    pass, at most 1.273% in all, run by hand
 flat timing                            pass, run by hand
 =====================================  =====================================================
 
-The engine gives SIGNOFF PASS in the release run and under the release bars (``signoff run signoff/kbd_engine.toml --release``: SIGNOFF PASS, 29 checks, on the same layout). The top's sign-off had no verdict when the release run was landed: every one of its groups that had ended passed (23, among them slack 48 of 48 items, electrical, clocks, IR at 0.88% on each rail, LVS, equivalence, crossings, bench 16 of 16 and gatesim 24 of 24), while its DRC, routing and mutant checks were still running. On the same layout, DRC then passed alone (no marker outside the stock rules on 969 windows), and routing (6 of 6 items) and power (358.8 mW) passed in one run with the mutant check, which stays open. The steps after the top's sign-off were run by hand with the same commands on the same layouts. The top is therefore not signed off in this release.
+The engine gives SIGNOFF PASS in the release run and under the release bars (``signoff run signoff/kbd_engine.toml --release``: SIGNOFF PASS, 29 checks, on the same layout). The top's sign-off had no verdict when the release run was landed: every one of its groups that had ended passed (23, among them slack 48 of 48 items, electrical, clocks, IR at 0.88% on each rail, LVS, equivalence, crossings, bench 16 of 16 and gatesim 24 of 24), while its DRC, routing and mutant checks were still running. On the same layout, DRC then passed alone (no marker outside the stock rules on 969 windows), and routing (6 of 6 items) and power (358.8 mW) passed in one run with the mutant check, which stays open. The steps after the top's sign-off were run by hand with the same commands on the same layouts. One whole run of the sign-off command on the same layouts, with version 1.6d at twelve cores, then ended ``SIGNOFF OPEN kbd_top (not signed off): 29 passed; open: mutants``, with every figure equal to those of ``runs/signoff.csv`` (``runs/top_t38_whole_run.rst``). The engine gave SIGNOFF PASS at the release bars with version 1.6d too. The top is therefore not signed off in this release.
 
 Flat timing of the top with the engine's netlist and parasitics in all eight places passes in func and shift at SS and FF: setup +6.6 ps and hold +25.2 ps at SS, hold +9.4 ps at FF, and every engine edge meets with at least 30.1 ps of setup and 33.4 ps of hold. The routed netlists of both levels are proved equal to the RTL by the project's own equivalence step (the top through its placed netlist), besides sign-off's own equivalence item.
 
@@ -46,15 +46,18 @@ Flat timing of the top with the engine's netlist and parasitics in all eight pla
 Item                           Figure and cause
 =============================  ==============================================================
 ``kbd_top:mutants:all``        25 of 30 drawn mutants caught with the clock-gate bench, 23
-                               by the top's own bench, against 85%. Sign-off does not try
-                               its proof of the survivors on a design this large, so none
-                               is replaced (a ``tool:`` row). ``make formal`` proves five
-                               survivors unobservable, and the other two are argued
-                               unreachable (``runs/top_t38_drc_mutants.rst``, section 4)
-Top in one whole run           every group has passed on T38, but over several runs. A whole
-                               run with DRC is estimated at five to six hours at four cores
-                               (one at twelve ran out of memory), more than the session had
-                               left
+                               by the top's own bench, against 85%. Sign-off decides no
+                               survivor of the top: each mutant's proof stops at a
+                               20-second limit before it has read the design, and the
+                               analysis of unused differences is not tried (a ``tool:``
+                               row). ``make formal`` proves five survivors unobservable,
+                               and the other two are argued unreachable
+                               (``runs/top_t38_drc_mutants.rst``, section 4;
+                               ``runs/top_t38_whole_run.rst``, section 4)
+Top in one whole run           SIGNOFF OPEN from one whole run on T38, open on the mutant
+                               row alone (``runs/top_t38_whole_run.rst``). It ran on the
+                               layouts that the release's ``make signoff`` rebuilt, not
+                               inside that run
 Top at the release bars        ``signoff run signoff/kbd_top.toml --release`` was not run: a
                                release allows no open item, so it cannot pass while the
                                mutant row stands.

@@ -262,3 +262,10 @@ bench, and no QR write waits for a read. Survivors 1, 10, 12, 21 and 23
 are now proved, at the smallest module that holds each argument, to change
 nothing that the rest of the design reads (``make formal``). Survivors 13 and 28 keep
 the argument, without a proof.
+
+Version 1.6d of the sign-off command tries the survivors' equivalence on
+the top, but decides none: with ``patience = 4`` each mutant's proof ran
+under a 20-second processor limit on a 1.7 GB netlist that took six and a
+half minutes to read, and every proof log was empty
+(``runs/top_t38_whole_run.rst``, section 4). The same five survivors stand
+in the general draw of that version's whole run.

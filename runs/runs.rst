@@ -585,7 +585,7 @@ utilization over the bounding box.
      - n/a
      - ``top_closure_t35_t37``
    * - T38
-     - T37 with 20 ps of setup kept on port ends in the routed mend; flat timing passes; release 1.0; sign-off's DRC and routing checks pass
+     - T37 with 20 ps of setup kept on port ends in the routed mend; flat timing passes; release 1.0; one whole sign-off run ends SIGNOFF OPEN, every group passing but the mutant check
      - final
      - +6.6
      - 0.0
@@ -593,7 +593,7 @@ utilization over the bounding box.
      - 0
      - 0
      - n/a
-     - ``top_t38_release``, ``top_t38_drc_mutants``
+     - ``top_t38_release``, ``top_t38_drc_mutants``, ``top_t38_whole_run``
    * - 13
      - RTL with the read and write chains registered in each pair (34,404 cells), fence of one gate level
      - global route

@@ -6,11 +6,11 @@ The subsystem detects four spatial layers of 64-QAM on every data subcarrier of 
 
 The top's placement density of run T38 is in `doc/images/kbd_top_density.png`, and the routed engine (run 33's floorplan, as in run 38) in `doc/images/kbd_engine_final.png`: four facing SRAM pairs with their pin channels on the west, the datapath towards the spine edge. The pictures are drawn by `make picture`.
 
-**Status: engine signed off; top not signed off.** Release 1.0 is the `make signoff` run from an empty build folder at commit a258ec2 (`runs/top_t38_release.rst`), which rebuilt engine run 38 and top run T38 (the same final DEFs, by checksum, as the builds that the flat timing, hand-off and pictures come from) and ran the sign-off command at each level. The engine gives SIGNOFF PASS there, and again under the release bars (`signoff run --release`, 29 checks). The top has no verdict from one whole run: a whole run that includes its DRC is estimated at five to six hours at four cores, and one at twelve cores ran out of memory (`runs/top_t38_drc_mutants.rst`, section 2). Every group of the top's sign-off but one has passed on T38's layout, over several runs of the same layout: the release run's 23 groups (slack 48 of 48, electrical, clocks, IR, LVS, equivalence, crossings, bench, gatesim and coverage among them), DRC alone (no marker outside the stock rules, so the 2 um M9 straps meet M9.W.5), routing and power together, and lock, levels and goals. The one that fails is the mutant check, which stays open in `signoff/pending` as a limit of the command: 25 of 30 caught, 23 by the top's own bench against 26, and sign-off does not try its proof of the survivors on a design this large. The project's own proofs (`make formal`) show that five of the seven survivors change nothing that the rest of the design reads, and the other two are argued unreachable. `signoff run --release` at the top was not run, and cannot pass while that row is open. Flat timing across both levels passes in func and shift at SS and FF, the project's own equivalence proof passes at both levels, and both levels' hand-off builds from a fresh clone to the same layouts. The design figures below come from the scripts of commit a258ec2, the bench and the proofs from commit b4af492. The RTL was frozen at commit b0272a4, with two changes since for reasons from sign-off: the reset synchronizer's test bypass (commit 0655c4e) and the LLR output stage (commit f2d57bc).
+**Status: engine signed off; top not signed off (SIGNOFF OPEN on the mutant check).** Release 1.0 is the `make signoff` run from an empty build folder at commit a258ec2 (`runs/top_t38_release.rst`), which rebuilt engine run 38 and top run T38 (the same final DEFs, by checksum, as the builds that the flat timing, hand-off and pictures come from) and ran the sign-off command at each level. The engine gives SIGNOFF PASS there, and again under the release bars (`signoff run --release`, 29 checks), also with version 1.6d of the sign-off command (`runs/top_t38_whole_run.rst`, section 5). The top's sign-off did not end within that run. One whole run of the sign-off command on the same layouts, with version 1.6d at twelve cores, then gave `SIGNOFF OPEN kbd_top: 29 passed; open: mutants` (`runs/top_t38_whole_run.rst`): every group passed, DRC, LVS, routing, IR, slack 48 of 48 and the record of figures among them, except the mutant check, which stays open in `signoff/pending` as a limit of the command. It catches 25 of 30 mutants, 23 by the top's own bench against 26. Sign-off decides none of the survivors on a design this large: its proof of each mutant stops at a 20-second limit before it has read the design, and its other analysis is not tried. The project's own proofs (`make formal`) show that five of the seven survivors change nothing that the rest of the design reads, and the other two are argued unreachable. The top at the release bars cannot pass while that row is open. Flat timing across both levels passes in func and shift at SS and FF, the project's own equivalence proof passes at both levels, and both levels' hand-off builds from a fresh clone to the same layouts. The design figures below come from the scripts of commit a258ec2, the bench and the proofs from commit b4af492. The RTL was frozen at commit b0272a4, with two changes since for reasons from sign-off: the reset synchronizer's test bypass (commit 0655c4e) and the LLR output stage (commit f2d57bc).
 
 ## Targets and measured results
 
-The figures come from the runs named: the release run (engine run 38 and top run T38, `runs/top_t38_release.rst`), the top's DRC, routing, power and mutant runs on the same layout (`runs/top_t38_drc_mutants.rst`), engine run 38's records (`runs/top_closure_t35_t37.rst`), and the mutant runs of `runs/mutant_survivors.rst`. The SRAM views are typical-only, so every timing, power and IR figure that includes an SRAM is an estimate.
+The figures come from the runs named: the release run (engine run 38 and top run T38, `runs/top_t38_release.rst`), the top's DRC, routing, power and mutant runs on the same layout (`runs/top_t38_drc_mutants.rst`), the top's whole sign-off run on the same layout (`runs/top_t38_whole_run.rst`), engine run 38's records (`runs/top_closure_t35_t37.rst`), and the mutant runs of `runs/mutant_survivors.rst`. The SRAM views are typical-only, so every timing, power and IR figure that includes an SRAM is an estimate.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -31,7 +31,7 @@ The figures come from the runs named: the release run (engine run 38 and top run
 | Clock arrival between the levels | within 30 ps of the mean | engines 15.7 to 27.4 ps ahead at SS, 8.8 ps ahead to 5.3 ps behind at FF (T37's tree, which T38 keeps) | flat clock report | met |
 | Engine view's minimum period at the top | 709 ps | sign-off's minimum-period items pass on every engine pin; the top's own slow view gives `clk` 702.4 ps | release run, `make handoff` | met |
 | Power at the workload | estimate | engine 42.36 mW; top 358.8 mW with each engine at 42.36 mW | release run; top T38 power run (`runs/top_t38_drc_mutants.rst`) | reported |
-| Router violations, DRC and LVS, both levels | 0 | engine 0, DRC and LVS pass; top: router 0, sign-off's routing check 6 of 6, DRC 0 markers outside the stock rules on 969 windows, LVS passes | release run; top T38 DRC and routing runs (`runs/top_t38_drc_mutants.rst`) | met |
+| Router violations, DRC and LVS, both levels | 0 | engine 0, DRC and LVS pass; top: router 0, sign-off's routing check 6 of 6, DRC 0 markers outside the stock rules on 969 windows, LVS passes | release run; top T38 DRC and routing runs (`runs/top_t38_drc_mutants.rst`), again in the top's whole run (`runs/top_t38_whole_run.rst`) | met |
 | Excepted endpoints at the top | each with a written reason | 446 in func and 298 in shift (19,666 on T31) | `make exceptions` on T37 | accounted |
 | Utilization over the L | 62% | top placement check passes; engine 59.3% placed over its core | scripts/check_top_floorplan.py, scripts/check_engine_floorplan.py | met |
 | Scan shift through every chain | all chains | 8 engine chains and 40 top chains pass | scripts/scan_shift.py in the release run | met |
@@ -42,7 +42,7 @@ Open items stand in `signoff/pending`.
 
 ## Surviving mutants
 
-Sign-off draws 30 mutants over all modules at each level, and at a release only the design's own bench counts. The engine's own bench is its port bench `tb/kbd_eng_tb.sv`, which catches 27 of 30 (90%, engine run 38) and 19 of 20 in control logic, so the engine passes at a release. The top's own bench catches 23 of 30 on the rebuilt LLR output stage, and 25 with the clock-gate bench. Sign-off would replace a survivor that its proof shows to change no output, but it does not try that proof on the top, because the design is too large. `make formal` (`tests/formal`) stands in for it: it puts the original and a mutated copy of the smallest module that holds each argument into a miter and proves five survivors unobservable, and a broken copy of each fails. The top's bench also gained a check of the QR unit's matrix rate, which caught no survivor. The survivors are listed in the following table with what was found about each. No design was changed to remove one, and `runs/mutant_survivors.rst` and `runs/top_t38_drc_mutants.rst` give the runs.
+Sign-off draws 30 mutants over all modules at each level, and at a release only the design's own bench counts. The engine's own bench is its port bench `tb/kbd_eng_tb.sv`, which catches 27 of 30 (90%, engine run 38) and 19 of 20 in control logic, so the engine passes at a release. The top's own bench catches 23 of 30 on the rebuilt LLR output stage, and 25 with the clock-gate bench. Sign-off would replace a survivor that its proof shows to change no output, but on the top it decides none: each mutant's proof stops at a 20-second processor limit before it has read the 1.7 GB proof netlist, and its analysis of differences that no output uses is not tried because the design is too large (`runs/top_t38_whole_run.rst`, section 4). `make formal` (`tests/formal`) stands in for it: it puts the original and a mutated copy of the smallest module that holds each argument into a miter and proves five survivors unobservable, and a broken copy of each fails. The top's bench also gained a check of the QR unit's matrix rate, which caught no survivor. The survivors are listed in the following table with what was found about each. No design was changed to remove one, and `runs/mutant_survivors.rst` and `runs/top_t38_drc_mutants.rst` give the runs.
 
 | Level | Place | Mutant | Finding |
 |---|---|---|---|
@@ -86,6 +86,6 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels a
 
 ## What is closed and what is open
 
-Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, frozen with the outlines derived from it (`doc/floorplan.rst`, section 1), the testbench at both levels with the workload's throughput, the QR unit's matrix rate and coverage, the whole-slot budget, the engine's whole sign-off and its release bars (engine run 38, release run), the top's grid and its drop at the engines, the M9 strap width (the top's DRC of T38), the tree balance between the levels and the LLR output stage, every sign-off group of the top but its mutant check (top run T38, over the release run and the DRC, routing, power and goals runs of `runs/top_t38_drc_mutants.rst`), flat timing across both levels in every mode and corner, the equivalence of the routed netlists by the project's own proof and by sign-off's, the exceptions' accounting, the hand-off views of both levels, built from a fresh clone and read into a new timing session, the engine budgets table, the notch keep-out as built, and the review findings (`doc/design_review.rst`).
+Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, frozen with the outlines derived from it (`doc/floorplan.rst`, section 1), the testbench at both levels with the workload's throughput, the QR unit's matrix rate and coverage, the whole-slot budget, the engine's whole sign-off and its release bars (engine run 38, release run), the top's grid and its drop at the engines, the M9 strap width (the top's DRC of T38), the tree balance between the levels and the LLR output stage, every sign-off group of the top but its mutant check, in one whole run of the sign-off command (top run T38, `runs/top_t38_whole_run.rst`, SIGNOFF OPEN on the mutant row alone), flat timing across both levels in every mode and corner, the equivalence of the routed netlists by the project's own proof and by sign-off's, the exceptions' accounting, the hand-off views of both levels, built from a fresh clone and read into a new timing session, the engine budgets table, the notch keep-out as built, and the review findings (`doc/design_review.rst`).
 
-Open: the top's mutant check (`signoff/pending`, a `tool:` row; 23 of 30 by the own bench against 26, five survivors proved unobservable by the project's own proofs and two argued), a whole sign-off run of the top in one piece (each group has passed on T38, but over several runs), the top at the release bars (not run, and it cannot pass with the mutant row open), and a chip-level route to the channel-estimate pins (untried). The engine's port budgets stay at half the period on each side: a 60% output budget cost the engine up to 341 ps inside, and every engine edge meets flat with the budgets as they are (`runs/top_final_signoff.rst`, section 6). The release is described in `doc/release_notes.rst`.
+Open: the top's mutant check (`signoff/pending`, a `tool:` row; 23 of 30 by the own bench against 26, five survivors proved unobservable by the project's own proofs and two argued; sign-off cannot decide a survivor of the top), `make signoff` in one piece with the top's sign-off ended in it (the whole run of the top ran on the layouts that the release's `make signoff` rebuilt, not inside it), the top at the release bars (it cannot pass with the mutant row open), and a chip-level route to the channel-estimate pins (untried). The engine's port budgets stay at half the period on each side: a 60% output budget cost the engine up to 341 ps inside, and every engine edge meets flat with the budgets as they are (`runs/top_final_signoff.rst`, section 6). The release is described in `doc/release_notes.rst`.
