@@ -84,6 +84,7 @@ def read_tech(path):
         kind = re.search(r"TYPE (\w+)", body)
         layers[name] = {"width": float(width.group(1)) if width else 0.0,
                         "spacing": max(spacings) if spacings else 0.0,
+                        "min_spacing": min(spacings) if spacings else 0.0,
                         "type": kind.group(1) if kind else ""}
         order.append(name)
     vias = {}
@@ -462,23 +463,40 @@ def main():
         pins_in = [(name, layer) for name, pin_shapes in macro["pins"].items()
                    for layer, rect in pin_shapes if inside(rect, notch)]
         obs_layers = sorted({layer for layer, _ in macro["obs"]}, key=lambda n: layer_order.index(n) if n in layer_order else -1)
+        # Each ch_ pin and its way to the notch: no obstruction on the pin's
+        # layer within the layer's spacing of them, and none wider than a
+        # wire within the wide-metal spacing, since a chip-level router holds
+        # a wire to those from the obstruction. Obstructions that end at the
+        # pin's inner end stand for its own wire and are not counted.
         blocked = []
+        crowded = []
         for name, pin_shapes in macro["pins"].items():
             if not name.startswith("ch_"):
                 continue
             for layer, rect in pin_shapes:
-                strip = (rect[2], rect[1], notch[0], rect[3])
-                if any(obs_layer == layer and inside(obs, strip) for obs_layer, obs in macro["obs"]):
+                way = (rect[0], rect[1], notch[0], rect[3])
+                rule = layers.get(layer, {})
+                near = [obs for obs_layer, obs in macro["obs"]
+                        if obs_layer == layer and obs[2] > way[0] + EPSILON]
+                if any(inside(obs, way) for obs in near):
                     blocked.append(name)
+                elif any(distance(obs, way) < rule.get("min_spacing", 0.0) - EPSILON for obs in near):
+                    crowded.append(f"{name} ({layer} obstruction within {rule['min_spacing']:.3f} um)")
+                elif any(distance(obs, way) < rule.get("spacing", 0.0) - EPSILON
+                         and min(obs[2] - obs[0], obs[3] - obs[1]) > rule.get("width", 0.0) + EPSILON
+                         for obs in near):
+                    crowded.append(f"{name} ({layer} obstruction wider than a wire within {rule['spacing']:.3f} um)")
         if obs_in:
             failures.append(f"LEF obstruction in the notch on {obs_in[0][0]} ({len(obs_in)} rectangles)")
         if pins_in:
             failures.append(f"LEF pin {pins_in[0][0]} in the notch")
         if blocked:
             failures.append(f"LEF blocks the way from {len(blocked)} ch_ pins to the edge, first {blocked[0]}")
+        if crowded:
+            failures.append(f"LEF obstructions crowd {len(crowded)} ch_ pins or their way to the edge, first {crowded[0]}")
         print(f"LEF              size {size[0]:.3f} x {size[1]:.3f}, obstructions on {' '.join(obs_layers)}; "
               f"{len(obs_in)} obstructions and {len(pins_in)} pin shapes in the notch, "
-              f"{len(blocked)} ch_ pins blocked from the edge")
+              f"{len(blocked)} ch_ pins blocked from the edge, {len(crowded)} crowded")
 
     for item in failures:
         print(f"FAIL {item}")

@@ -5,7 +5,18 @@
 # The tool blocks each used layer over the bounding box, notch included.
 # The obstructions are written again from the die's outline, so the notch
 # stays open, and on the layer of a pin that stands inside the outline the
-# strip from the pin to the edge stays open as the way in.
+# pin and the strip from it to the edge stay open as the way in.
+#
+# The opening is wider than the pin by the layer's spacing on each side. An
+# opening of the pin's own width leaves the obstruction touching the pin
+# and the wire that reaches it, which a chip-level router reads as a short
+# at every such pin (flow/common/notch_route.tcl). Any other net's metal
+# beside the pin keeps at least that spacing from it, so the wider opening
+# shows no room that the layout lacks. Where the obstruction beside the
+# opening is wider than a wire, the router holds it to the wide-metal
+# spacing: a slot then cuts it into a tooth one wire wide, which covers the
+# neighbouring track, and the rest, which keeps the wide-metal spacing from
+# the pin.
 set block     [ord::get_db_block]
 set dbu       [$block getDbUnitsPerMicron]
 set box_lef   $views_dir/$level.box.lef
@@ -16,30 +27,49 @@ set outline [lmap point [[$block getDieAreaPolygon] getPoints] {
 }]
 set die_box [$block getDieArea]
 
-# Strip from each inset pin to the nearest outline edge, by layer
+# Opening for each inset pin, from the pin to the nearest outline edge and
+# wider than the pin by the spacing on each side, and the slots beside it,
+# by layer
 proc inset_pin_strips {block outline} {
     set strips {}
     foreach bterm [$block getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                set layer [[$box getTechLayer] getName]
+                set tech_layer [$box getTechLayer]
+                set layer [$tech_layer getName]
                 lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
                 set nearest {}
                 foreach index [lsearch -all $outline *] {
                     lassign [lindex $outline $index] ax ay
                     lassign [lindex $outline [expr {($index + 1) % [llength $outline]}]] bx by
                     if {$ax == $bx && $y0 >= min($ay, $by) && $y1 <= max($ay, $by)} {
-                        if {$ax >= $x1} { lappend nearest [list [expr {$ax - $x1}] $x1 $y0 $ax $y1] }
-                        if {$ax <= $x0} { lappend nearest [list [expr {$x0 - $ax}] $ax $y0 $x0 $y1] }
+                        if {$ax >= $x1} { lappend nearest [list [expr {$ax - $x1}] x $x0 $y0 $ax $y1] }
+                        if {$ax <= $x0} { lappend nearest [list [expr {$x0 - $ax}] x $ax $y0 $x1 $y1] }
                     } elseif {$ay == $by && $x0 >= min($ax, $bx) && $x1 <= max($ax, $bx)} {
-                        if {$ay >= $y1} { lappend nearest [list [expr {$ay - $y1}] $x0 $y1 $x1 $ay] }
-                        if {$ay <= $y0} { lappend nearest [list [expr {$y0 - $ay}] $x0 $ay $x1 $y0] }
+                        if {$ay >= $y1} { lappend nearest [list [expr {$ay - $y1}] y $x0 $y0 $x1 $ay] }
+                        if {$ay <= $y0} { lappend nearest [list [expr {$y0 - $ay}] y $x0 $ay $x1 $y1] }
                     }
                 }
                 if {![llength $nearest]} continue
-                set strip [lindex [lsort -integer -index 0 $nearest] 0]
-                if {[lindex $strip 0] > 0} {
-                    dict lappend strips $layer [lrange $strip 1 end]
+                lassign [lindex [lsort -integer -index 0 $nearest] 0] gap along sx0 sy0 sx1 sy1
+                if {$gap == 0} continue
+                set width   [$tech_layer getWidth]
+                set spacing [$tech_layer getSpacing]
+                set wide    [$tech_layer getSpacing [expr {10 * $width}] 0]
+                if {$along eq "x"} {
+                    dict lappend strips $layer [list $sx0 [expr {$sy0 - $spacing}] $sx1 [expr {$sy1 + $spacing}]]
+                    if {$wide > $spacing + $width} {
+                        dict lappend strips $layer \
+                            [list $sx0 [expr {$sy1 + $spacing + $width}] $sx1 [expr {$sy1 + $wide}]] \
+                            [list $sx0 [expr {$sy0 - $wide}] $sx1 [expr {$sy0 - $spacing - $width}]]
+                    }
+                } else {
+                    dict lappend strips $layer [list [expr {$sx0 - $spacing}] $sy0 [expr {$sx1 + $spacing}] $sy1]
+                    if {$wide > $spacing + $width} {
+                        dict lappend strips $layer \
+                            [list [expr {$sx1 + $spacing + $width}] $sy0 [expr {$sx1 + $wide}] $sy1] \
+                            [list [expr {$sx0 - $wide}] $sy0 [expr {$sx0 - $spacing - $width}] $sy1]
+                    }
                 }
             }
         }
@@ -144,5 +174,5 @@ foreach line [split $lef_text \n] {
 close $lef_out
 file delete $box_lef
 dict for {layer holes} $strips {
-    puts "views: $layer obstruction open over [llength $holes] inset pin strips"
+    puts "views: $layer obstruction open over [llength $holes] inset pin openings and slots"
 }
