@@ -23,6 +23,7 @@ help:
 	@echo "make synth|floorplan|pdn|place|cts|route|final|views|gds LEVEL=kbd_engine|kbd_top"
 	@echo "make checks|early|equiv|flat|handoff|picture|signoff-level LEVEL=kbd_engine|kbd_top"
 	@echo "make notch|ir-estimate LEVEL=kbd_top"
+	@echo "make notch-route (chip-level route to the channel-estimate pins, after make views LEVEL=kbd_top)"
 	@echo "make budgets RUN=NAME ENGINE_RUN=NAME, after make flat"
 	@echo "make handoff LEVEL=kbd_top RUN=NAME ENGINE_RUN=NAME"
 	@echo "make exceptions"
@@ -222,6 +223,26 @@ NOTCH_CHECK = python3 scripts/check_notch.py --def $(BUILD_DIR)/final.def --gds 
 notch:
 	$(NOTCH_CHECK)
 
+# Chip-level trial of the top's abstract: a stand-in for the channel-
+# estimation block in the notch, and the router joining it to the 114
+# channel-estimate pins. NOTCH_CASE=tight leaves the stand-in's obstruction
+# touching its pins, and the trial must then fail.
+NOTCH_ROUTE_DIR := build/notch_route
+NOTCH_CASE      ?= good
+
+notch-route:
+	@rm -rf $(NOTCH_ROUTE_DIR) && mkdir -p $(NOTCH_ROUTE_DIR)
+	@NOTCH_TOP_LEF=build/kbd_top/views/kbd_top.lef NOTCH_OUT=$(NOTCH_ROUTE_DIR) NOTCH_CASE=$(NOTCH_CASE) \
+	  $(PNR_CMD) $(FLOW_DIR)/common/notch_route.tcl > $(NOTCH_ROUTE_DIR)/route.log 2>&1; \
+	  status=$$?; grep -E '^(notch:|nets routed|NOTCH ROUTE)' $(NOTCH_ROUTE_DIR)/route.log; \
+	  grep -q '^NOTCH ROUTE PASS' $(NOTCH_ROUTE_DIR)/route.log && exit $$status || exit 1
+
+notch-route-picture:
+	QT_QPA_PLATFORM=offscreen NOTCH_TOP_LEF=build/kbd_top/views/kbd_top.lef NOTCH_OUT=$(NOTCH_ROUTE_DIR) \
+	  NOTCH_PICTURE=$(abspath $(NOTCH_ROUTE_DIR))/notch_route.png openroad -gui -exit -no_splash \
+	  $(FLOW_DIR)/common/notch_route_picture.tcl > $(NOTCH_ROUTE_DIR)/picture.log 2>&1
+	convert $(NOTCH_ROUTE_DIR)/notch_route.png -resize 900x -colors 64 doc/images/notch_route.png
+
 handoff: views gds mode-sdc
 	@for level in $(HANDOFF_LEVELS_$(LEVEL)); do \
 	  python3 scripts/handoff.py --level $$level --build build/$$level --spef-ready \
@@ -394,6 +415,7 @@ signoff:
 	$(call signoff_step,kbd_top flow results,python3 scripts/check_flow_results.py --level kbd_top --build build/kbd_top --stage final)
 	$(call signoff_step,kbd_top scan shift,python3 scripts/scan_shift.py --level kbd_top --stage place)
 	$(call signoff_step,kbd_top four-state reset,scripts/xcheck_reset.sh kbd_top)
+	$(call signoff_step,route to the channel-estimate pins,$(LEVEL_MAKE) notch-route)
 	$(call signoff_step,drop at each engine,python3 scripts/engine_row_drop.py --ir build/kbd_top/signoff/ir --engine-report build/kbd_engine/signoff/report.json)
 	$(call signoff_step,flat timing,$(LEVEL_MAKE) flat && python3 scripts/check_flat.py --flat build/flat)
 	@cat $(SIGNOFF_STEPS)

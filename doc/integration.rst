@@ -43,7 +43,7 @@ Scan outputs            ``scan_out[39:0]``                           south, unde
                                                                      column
 ======================  ===========================================  =========================  ======  ===============================
 
-Signals route on M2 to M7 inside the macro, and M8 and M9 carry its power. Every pin lies on its edge, except the channel-estimate pins. These stand 72 nm inside the notch's west-facing edge, because the router treats the area outside the die as wide metal and the M6 spacing to it is 72 nm. The channel-estimation block's M6 wires must therefore reach 72 nm into the macro's outline to meet them, and the abstract leaves that strip open on M6 in front of each pin (section 7).
+Signals route on M2 to M7 inside the macro, and M8 and M9 carry its power. Every pin lies on its edge, except the channel-estimate pins. These stand 72 nm inside the notch's west-facing edge, because the router treats the area outside the die as wide metal and the M6 spacing to it is 72 nm. The channel-estimation block's M6 wires must therefore reach 72 nm into the macro's outline to meet them, and the abstract leaves each pin and the strip in front of it open on M6, one spacing wider than the pin on each side (section 7).
 
 ============
 3 Clocks
@@ -160,8 +160,10 @@ Supply straps, west-facing edge  M5 and M6 end 0.684 um short, M3 and M4 1.226 t
                                  M2 rails 0.018 um
 Supply straps, south-facing      M6 ends 1.776 um short, M7 and M8 1.380 um, M9
 edge                             1.000 um, M1 to M5 0.247 to 0.261 um
-Abstract                         no obstruction or pin in the notch, and the M6
-                                 strip from every channel-estimate pin to the edge open
+Abstract                         no obstruction or pin in the notch; every channel-
+                                 estimate pin and its strip to the edge open on M6,
+                                 32 nm wider than the pin on each side, and no
+                                 obstruction wider than a wire within 72 nm of them
 ===============================  ======================================================
 
 The clearance that the channel-estimation block must keep from the notch's edges on each layer is the layer's largest spacing less the distance of the macro's nearest shape from the notch, as given in the following table for top run T38.
@@ -182,6 +184,13 @@ M9     1.000               1.0            0
 =====  ==================  =============  ================
 
 On M1 the tap cells that end the rows beside the notch reach its west-facing edge. On M6 the nearest shapes are the channel-estimate pins, so the block's own M6 wires between those pins keep the 72 nm spacing from each pin. The abstract blocks every layer that the macro uses up to the edges of the L, so a router that reads it keeps each layer's spacing from the edges, which covers the table.
+
+The way in to the channel-estimate pins was tried at the chip level (``make notch-route``, after ``make views LEVEL=kbd_top``). ``flow/common/notch_route.tcl`` puts the abstract at the origin of a chip and a stand-in for the channel-estimation block in the notch, 20 um east of the west-facing edge and 10 um above the notch's floor, with one M6 pin on its west edge for each channel-estimate pin, 1.024 um apart, so that the bus fans out from 22.5 um at the macro to 117 um at the block. The router then joins the 114 nets on M2 to M7. On the abstract of top run T38 as first handed over, whose M6 openings were exactly as wide as the pins, the router left 228 shorts, two at each pin, where its wire and the pin touched the obstruction on either side. The openings are now one M6 spacing (32 nm) wider than the pin on each side. Other metal of the macro beside a pin keeps that spacing from it in the layout, and where the obstruction beside an opening is wider than a wire, a slot 8 nm wide cuts it 64 nm from the pin, so that a tooth one wire wide stands for the neighbouring track and the rest keeps the 72 nm wide-metal spacing. On that abstract the router joined all 114 nets with no violation, and ``scripts/check_notch.py`` fails an abstract whose obstructions crowd a pin in either way. The picture, drawn by ``make notch-route-picture``, shows the lower part of the routed channel, the macro's edge on the left and the stand-in's pin strip on the right (``doc/images/notch_route.png``).
+
+.. image:: images/notch_route.png
+   :width: 60%
+
+The trial shows that the pins can be reached through the notch by a router that reads the abstract. It routes the bus alone, with no other net of the chip, no timing and no supply in the channel, and the stand-in's pin order is that of the macro.
 
 =========================
 8 Views Handed Over

@@ -63,7 +63,7 @@ Top at the release bars        ``signoff run signoff/kbd_top.toml --release`` wa
                                mutant row stands.
 =============================  ==============================================================
 
-Every timing, power and IR figure that includes an SRAM rests on the SRAMs' typical-only views and is an estimate. No chip-level router has routed to the channel-estimate pins in the notch.
+Every timing, power and IR figure that includes an SRAM rests on the SRAMs' typical-only views and is an estimate. After the release, a chip-level trial routed the 114 channel-estimate nets from a stand-in block in the notch to the top's abstract (``make notch-route``, *Integration Notes*, section 7). On the abstract of this release the router left 228 shorts, two at each pin, because the M6 obstruction touched each pin and the wire that reached it. The abstract's openings at those pins are now one spacing wider than the pin on each side, and the router joins all 114 nets with no violation. Hand-off sets built from later commits carry that abstract. The layout, the GDS and every other view are unchanged, and outside the M6 obstruction the abstract is unchanged too.
 
 ========================
 4 Hand-off Views

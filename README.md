@@ -82,10 +82,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci THREADS=4
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels and the proofs of the top's mutant survivors (`make formal`, about 2.5 minutes), takes the engine through routing and its repair stage to its views and GDS and the top through routing, its repair stage and GDS with the engine merged, proves both routed netlists against the RTL (the top's through its placed netlist), times the assembled design flat in both modes at SS and FF, runs the early sign-off, the floorplan checks, the notch check of the routed top, the scan shift simulation and the four-state reset check on each level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|eco|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs or its command changes, and the command holds `THREADS`. `make handoff LEVEL=kbd_engine|kbd_top RUN=NAME` collects a level's GDS, abstract, timing views by corner, netlist, SPEF by corner and SDC by mode with a manifest, the top's set with the flat-timed netlist of both levels (see `doc/integration.rst`), `make budgets` writes the engine's budgets, pin order and flat slack by port group into `doc/engine_budgets.rst`, `make notch LEVEL=kbd_top` measures the notch keep-out, `make equiv` proves a level's routed netlist, `make flat` times the top flat, `make picture` draws a level's layout picture, and `make signoff` takes both levels from RTL to GDS and views, runs the sign-off command at each and then the project's own checks (floorplan and SLVT share, flow results, scan shift, four-state reset, the drop at each engine, flat timing), and writes each step's result to `build/signoff.txt`; `SIGNOFF_RECORD=kbd_top` lets a level's run write its figures to `runs/signoff.csv` in place of comparing them. `scripts/engine_row_drop.py` reads the top's IR analysis and reports the drop at each engine.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels and the proofs of the top's mutant survivors (`make formal`, about 2.5 minutes), takes the engine through routing and its repair stage to its views and GDS and the top through routing, its repair stage and GDS with the engine merged, proves both routed netlists against the RTL (the top's through its placed netlist), times the assembled design flat in both modes at SS and FF, runs the early sign-off, the floorplan checks, the notch check of the routed top, the scan shift simulation and the four-state reset check on each level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|eco|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs or its command changes, and the command holds `THREADS`. `make handoff LEVEL=kbd_engine|kbd_top RUN=NAME` collects a level's GDS, abstract, timing views by corner, netlist, SPEF by corner and SDC by mode with a manifest, the top's set with the flat-timed netlist of both levels (see `doc/integration.rst`), `make budgets` writes the engine's budgets, pin order and flat slack by port group into `doc/engine_budgets.rst`, `make notch LEVEL=kbd_top` measures the notch keep-out, `make notch-route` routes the channel-estimate bus from a stand-in block in the notch to the top's abstract and `make notch-route-picture` draws it, `make equiv` proves a level's routed netlist, `make flat` times the top flat, `make picture` draws a level's layout picture, and `make signoff` takes both levels from RTL to GDS and views, runs the sign-off command at each and then the project's own checks (floorplan and SLVT share, flow results, scan shift, four-state reset, the route to the channel-estimate pins, the drop at each engine, flat timing), and writes each step's result to `build/signoff.txt`; `SIGNOFF_RECORD=kbd_top` lets a level's run write its figures to `runs/signoff.csv` in place of comparing them. `scripts/engine_row_drop.py` reads the top's IR analysis and reports the drop at each engine.
 
 ## What is closed and what is open
 
-Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, frozen with the outlines derived from it (`doc/floorplan.rst`, section 1), the testbench at both levels with the workload's throughput, the QR unit's matrix rate and coverage, the whole-slot budget, the engine's whole sign-off and its release bars (engine run 38, release run), the top's grid and its drop at the engines, the M9 strap width (the top's DRC of T38), the tree balance between the levels and the LLR output stage, every sign-off group of the top but its mutant check, in one whole run of the sign-off command (top run T38, `runs/top_t38_whole_run.rst`, SIGNOFF OPEN on the mutant row alone), flat timing across both levels in every mode and corner, the equivalence of the routed netlists by the project's own proof and by sign-off's, the exceptions' accounting, the hand-off views of both levels, built from a fresh clone and read into a new timing session, the engine budgets table, the notch keep-out as built, and the review findings (`doc/design_review.rst`).
+Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, frozen with the outlines derived from it (`doc/floorplan.rst`, section 1), the testbench at both levels with the workload's throughput, the QR unit's matrix rate and coverage, the whole-slot budget, the engine's whole sign-off and its release bars (engine run 38, release run), the top's grid and its drop at the engines, the M9 strap width (the top's DRC of T38), the tree balance between the levels and the LLR output stage, every sign-off group of the top but its mutant check, in one whole run of the sign-off command (top run T38, `runs/top_t38_whole_run.rst`, SIGNOFF OPEN on the mutant row alone), flat timing across both levels in every mode and corner, the equivalence of the routed netlists by the project's own proof and by sign-off's, the exceptions' accounting, the hand-off views of both levels, built from a fresh clone and read into a new timing session, the abstract's way in to the channel-estimate pins, routed at the chip level from a stand-in block in the notch with no violation, the engine budgets table, the notch keep-out as built, and the review findings (`doc/design_review.rst`).
 
-Open: the top's mutant check (`signoff/pending`, a `tool:` row; 23 of 30 by the own bench against 26, five survivors proved unobservable by the project's own proofs and two argued; sign-off cannot decide a survivor of the top), `make signoff` in one piece with the top's sign-off ended in it (the whole run of the top ran on the layouts that the release's `make signoff` rebuilt, not inside it), the top at the release bars (it cannot pass with the mutant row open), and a chip-level route to the channel-estimate pins (untried). The engine's port budgets stay at half the period on each side: a 60% output budget cost the engine up to 341 ps inside, and every engine edge meets flat with the budgets as they are (`runs/top_final_signoff.rst`, section 6). The release is described in `doc/release_notes.rst`.
+Open: the top's mutant check (`signoff/pending`, a `tool:` row; 23 of 30 by the own bench against 26, five survivors proved unobservable by the project's own proofs and two argued; sign-off cannot decide a survivor of the top), `make signoff` in one piece with the top's sign-off ended in it (the whole run of the top ran on the layouts that the release's `make signoff` rebuilt, not inside it), the top at the release bars (it cannot pass with the mutant row open). A chip-level route to the channel-estimate pins was tried with a stand-in block in the notch and passes on the bus alone (`make notch-route`, *Integration Notes*, section 7), after the abstract's openings at those pins were widened; no route with the chip's other nets has been tried. The engine's port budgets stay at half the period on each side: a 60% output budget cost the engine up to 341 ps inside, and every engine edge meets flat with the budgets as they are (`runs/top_final_signoff.rst`, section 6). The release is described in `doc/release_notes.rst`.
