@@ -448,9 +448,10 @@ ci-engine:
 	$(LEVEL_MAKE) equiv LEVEL=kbd_engine
 
 ci-top: ci-engine
-	$(LEVEL_MAKE) gds checks early LEVEL=kbd_top
+	$(LEVEL_MAKE) gds views checks early LEVEL=kbd_top
 	python3 scripts/check_flow_results.py --level kbd_top --build build/kbd_top --stage final
 	$(LEVEL_MAKE) notch LEVEL=kbd_top
+	$(LEVEL_MAKE) notch-route
 	python3 scripts/scan_shift.py --level kbd_top --stage place
 	scripts/xcheck_reset.sh kbd_top
 	$(LEVEL_MAKE) equiv LEVEL=kbd_top

@@ -82,7 +82,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci THREADS=4
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels and the proofs of the top's mutant survivors (`make formal`, about 2.5 minutes), takes the engine through routing and its repair stage to its views and GDS and the top through routing, its repair stage and GDS with the engine merged, proves both routed netlists against the RTL (the top's through its placed netlist), times the assembled design flat in both modes at SS and FF, runs the early sign-off, the floorplan checks, the notch check of the routed top, the scan shift simulation and the four-state reset check on each level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|eco|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs or its command changes, and the command holds `THREADS`. `make handoff LEVEL=kbd_engine|kbd_top RUN=NAME` collects a level's GDS, abstract, timing views by corner, netlist, SPEF by corner and SDC by mode with a manifest, the top's set with the flat-timed netlist of both levels (see `doc/integration.rst`), `make budgets` writes the engine's budgets, pin order and flat slack by port group into `doc/engine_budgets.rst`, `make notch LEVEL=kbd_top` measures the notch keep-out, `make notch-route` routes the channel-estimate bus from a stand-in block in the notch to the top's abstract and `make notch-route-picture` draws it, `make equiv` proves a level's routed netlist, `make flat` times the top flat, `make picture` draws a level's layout picture, and `make signoff` takes both levels from RTL to GDS and views, runs the sign-off command at each and then the project's own checks (floorplan and SLVT share, flow results, scan shift, four-state reset, the route to the channel-estimate pins, the drop at each engine, flat timing), and writes each step's result to `build/signoff.txt`; `SIGNOFF_RECORD=kbd_top` lets a level's run write its figures to `runs/signoff.csv` in place of comparing them. `scripts/engine_row_drop.py` reads the top's IR analysis and reports the drop at each engine.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels and the proofs of the top's mutant survivors (`make formal`, about 2.5 minutes), takes the engine through routing and its repair stage to its views and GDS and the top through routing, its repair stage, its views and GDS with the engine merged, proves both routed netlists against the RTL (the top's through its placed netlist), times the assembled design flat in both modes at SS and FF, runs the early sign-off, the floorplan checks, the notch check of the routed top, the chip-level route to the channel-estimate pins on the top's abstract, the scan shift simulation and the four-state reset check on each level, and fails on negative slack or router violations that `signoff/pending` does not list. Single stages run as `make synth|floorplan|pdn|place|cts|route|eco|final|views|gds LEVEL=kbd_engine|kbd_top`; a stage reruns only when the content of its inputs or its command changes, and the command holds `THREADS`. `make handoff LEVEL=kbd_engine|kbd_top RUN=NAME` collects a level's GDS, abstract, timing views by corner, netlist, SPEF by corner and SDC by mode with a manifest, the top's set with the flat-timed netlist of both levels (see `doc/integration.rst`), `make budgets` writes the engine's budgets, pin order and flat slack by port group into `doc/engine_budgets.rst`, `make notch LEVEL=kbd_top` measures the notch keep-out, `make notch-route` routes the channel-estimate bus from a stand-in block in the notch to the top's abstract and `make notch-route-picture` draws it, `make equiv` proves a level's routed netlist, `make flat` times the top flat, `make picture` draws a level's layout picture, and `make signoff` takes both levels from RTL to GDS and views, runs the sign-off command at each and then the project's own checks (floorplan and SLVT share, flow results, scan shift, four-state reset, the route to the channel-estimate pins, the drop at each engine, flat timing), and writes each step's result to `build/signoff.txt`; `SIGNOFF_RECORD=kbd_top` lets a level's run write its figures to `runs/signoff.csv` in place of comparing them. `scripts/engine_row_drop.py` reads the top's IR analysis and reports the drop at each engine.
 
 ## What is closed and what is open
 
