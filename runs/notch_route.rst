@@ -129,4 +129,9 @@ router in section 4.
 The trial routes the bus alone: no other net of the chip, no supply in
 the channel, no timing of the bus, and the stand-in takes the macro's pin
 order. The router used is the project's layout tool, not the chip's.
-``make signoff`` now runs the trial after the top's own checks.
+The top's pins on its outer edges were not tried here. They lie on the
+edge, as the engine's pins do on the engine's abstract, which the same
+command writes with the same obstructions over the whole block, and the
+top's routing of T38 reaches every engine pin through that abstract with
+no router violation. ``make signoff`` and the landing checks now run the
+trial after the top's own checks.
