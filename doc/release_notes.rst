@@ -58,9 +58,12 @@ Top in one whole run           SIGNOFF OPEN from one whole run on T38, open on t
                                row alone (``runs/top_t38_whole_run.rst``). It ran on the
                                layouts that the release's ``make signoff`` rebuilt, not
                                inside that run
-Top at the release bars        ``signoff run signoff/kbd_top.toml --release`` was not run: a
-                               release allows no open item, so it cannot pass while the
-                               mutant row stands.
+Top at the release bars        no verdict: the one run of ``signoff run signoff/kbd_top.toml
+                               --release`` passed its first 17 groups and was then ended by
+                               the kernel for memory while the mutant check built its
+                               proofs (``runs/top_t38_whole_run.rst``, section 6). A release
+                               allows no open item, so it cannot pass while the mutant row
+                               stands.
 =============================  ==============================================================
 
 Every timing, power and IR figure that includes an SRAM rests on the SRAMs' typical-only views and is an estimate. After the release, a chip-level trial routed the 114 channel-estimate nets from a stand-in block in the notch to the top's abstract (``make notch-route``, *Integration Notes*, section 7). On the abstract of this release the router left 228 shorts, two at each pin, because the M6 obstruction touched each pin and the wire that reached it. The abstract's openings at those pins are now one spacing wider than the pin on each side, and the router joins all 114 nets with no violation. Hand-off sets built from later commits carry that abstract. The layout, the GDS and every other view are unchanged, and outside the M6 obstruction the abstract is unchanged too.

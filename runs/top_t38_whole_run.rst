@@ -163,7 +163,27 @@ stands under the new version of the command, with the same survivors.
 
 ``signoff run signoff/kbd_top.toml --release -j 12`` was started on the
 same layouts at 12:06, once the whole run had ended. At the release bars
-an open item fails, so it cannot pass while the mutant row is open.
+an open item fails, so it could not pass while the mutant row is open; the
+run was to record the verdict. Its first 17 groups passed, as in the whole
+run::
+
+   PASS  gatesim      24 of 24 items passed, 834 s
+   PASS  parasitics   3 of 3 items passed, 1313 s
+   PASS  slack        48 of 48 items passed, 1340 s
+   PASS  rtl          7 of 7 items passed, 1520 s
+   PASS  grid         7 of 7 items passed, 1786 s
+
+This time the mutant check's Yosys step ended within its 15 minutes, and
+the check went on to the survivors' proofs. It wrote a mutated netlist of
+1.7 GB for each proof, several at once, and the disk was full at 12:37
+(the swap file of section 2 held 32 GB of it). At 12:42 the kernel ended
+the sign-off command for memory, its own process holding 41 GB, with the
+32 GB of swap full. The run left no verdict. A run at the release bars
+cannot be cut down with ``--only`` ("a release runs every check"), and a
+second whole run did not fit in the session at a core count that would
+keep the proofs' memory down, so the top's verdict at the release bars is
+not recorded. The proofs that would have run are those of section 4, each
+under the same 20-second limit.
 
 7. Open
 =======
@@ -174,3 +194,6 @@ an open item fails, so it cannot pass while the mutant row is open.
 - ``make signoff`` from a clean checkout, in one piece, has not been run
   on T38 at the top: the verdict of section 3 is from one whole run of the
   sign-off command on the layouts that such a checkout rebuilt.
+- The top at the release bars: the one run was ended by the kernel for
+  memory while the mutant check built its proofs (section 6), so no
+  verdict is recorded. It cannot pass while the mutant row is open.
