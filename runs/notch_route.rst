@@ -99,7 +99,11 @@ database was unchanged) and the hand-off collected again::
    NOTCH ROUTE PASS: 114 channel-estimate nets routed from a block 20.0 um into the notch
 
 Global routing used at most 1.74% of a layer (M3), with no overflow, and
-10,375 um of wire. ``doc/images/notch_route.png``, drawn by ``make
+10,375 um of wire. The landing checks (``.ci/run`` with an empty HOME) on
+a fresh clone of commit 1d5e55a, in an empty build folder, built both
+levels from the RTL, wrote the top's views and ran the trial on that
+abstract with the same result, and passed (``ci: 1 passed, 0 failed``,
+about 50 minutes). ``doc/images/notch_route.png``, drawn by ``make
 notch-route-picture``, shows the lower part of the routed channel.
 
 5. The checks seen to fail
