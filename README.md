@@ -6,7 +6,7 @@ The subsystem detects four spatial layers of 64-QAM on every data subcarrier of 
 
 The top's placement density of run T38 is in `doc/images/kbd_top_density.png`, and the routed engine (run 33's floorplan, as in run 38) in `doc/images/kbd_engine_final.png`: four facing SRAM pairs with their pin channels on the west, the datapath towards the spine edge. The pictures are drawn by `make picture`.
 
-**Status: engine signed off; top not signed off (SIGNOFF OPEN on the mutant check).** Release 1.0 is the `make signoff` run from an empty build folder at commit a258ec2 (`runs/top_t38_release.rst`), which rebuilt engine run 38 and top run T38 (the same final DEFs, by checksum, as the builds that the flat timing, hand-off and pictures come from) and ran the sign-off command at each level. The engine gives SIGNOFF PASS there, and again under the release bars (`signoff run --release`, 29 checks), also with version 1.6d of the sign-off command (`runs/top_t38_whole_run.rst`, section 5). The top's sign-off did not end within that run. One whole run of the sign-off command on the same layouts, with version 1.6d at twelve cores, then gave `SIGNOFF OPEN kbd_top: 29 passed; open: mutants` (`runs/top_t38_whole_run.rst`): every group passed, DRC, LVS, routing, IR, slack 48 of 48 and the record of figures among them, except the mutant check, which stays open in `signoff/pending` as a limit of the command. It catches 25 of 30 mutants, 23 by the top's own bench against 26. Sign-off decides none of the survivors on a design this large: its proof of each mutant stops at a 20-second limit before it has read the design, and its other analysis is not tried. The project's own proofs (`make formal`) show that five of the seven survivors change nothing that the rest of the design reads, and the other two are argued unreachable. The top at the release bars cannot pass while that row is open, and its one run there left no verdict: the kernel ended it for memory while the mutant check built its proofs (`runs/top_t38_whole_run.rst`, section 6). Flat timing across both levels passes in func and shift at SS and FF, the project's own equivalence proof passes at both levels, and both levels' hand-off builds from a fresh clone to the same layouts. The design figures below come from the scripts of commit a258ec2, the bench and the proofs from commit b4af492. The RTL was frozen at commit b0272a4, with two changes since for reasons from sign-off: the reset synchronizer's test bypass (commit 0655c4e) and the LLR output stage (commit f2d57bc).
+**Status: engine signed off; top not signed off (SIGNOFF OPEN on the mutant check).** Release 1.0 is the `make signoff` run from an empty build folder at commit a258ec2 (`runs/top_t38_release.rst`), which rebuilt engine run 38 and top run T38 (the same final DEFs, by checksum, as the builds that the flat timing, hand-off and pictures come from) and ran the sign-off command at each level. The engine gives SIGNOFF PASS there, and again under the release bars (`signoff run --release`, 29 checks), also with version 1.6d of the sign-off command (`runs/top_t38_whole_run.rst`, section 5). The top's sign-off did not end within that run. One whole run of the sign-off command on the same layouts, with version 1.6d at twelve cores, then gave `SIGNOFF OPEN kbd_top: 29 passed; open: mutants` (`runs/top_t38_whole_run.rst`): every group passed, DRC, LVS, routing, IR, slack 48 of 48 and the record of figures among them, except the mutant check, which stays open in `signoff/pending` as a limit of the command. It catches 25 of 30 mutants, 23 by the top's own bench against 26. Sign-off decides none of the survivors on a design this large: its proof of each mutant stops at a 20-second limit before it has read the design, and its other analysis is not tried. The project's own proofs (`make formal`) show that five of the seven survivors change nothing that the rest of the design reads, and the other two are argued unreachable. The top at the release bars cannot pass while that row is open, and its one run there left no verdict: the kernel ended it for memory while the mutant check built its proofs (`runs/top_t38_whole_run.rst`, section 6). Flat timing across both levels passes in func and shift at SS and FF, the project's own equivalence proof passes at both levels, and both levels' hand-off builds from a fresh clone to the same layouts. The design figures below come from the scripts of commit a258ec2, the bench and the proofs from commit b4af492, and the top's abstract with its widened openings at the channel-estimate pins from commit bcc1eeb. The RTL was frozen at commit b0272a4, with two changes since for reasons from sign-off: the reset synchronizer's test bypass (commit 0655c4e) and the LLR output stage (commit f2d57bc).
 
 ## Targets and measured results
 
