@@ -58,10 +58,10 @@ Top in one whole run           SIGNOFF OPEN from one whole run on T38, open on t
                                row alone (``runs/top_t38_whole_run.rst``). It ran on the
                                layouts that the release's ``make signoff`` rebuilt, not
                                inside that run
-Top at the release bars        no verdict: the one run of ``signoff run signoff/kbd_top.toml
-                               --release`` passed its first 17 groups and was then ended by
-                               the kernel for memory while the mutant check built its
-                               proofs (``runs/top_t38_whole_run.rst``, section 6). A release
+Top at the release bars        ``SIGNOFF FAIL kbd_top: 29 passed; failed: mutants`` from
+                               ``signoff run signoff/kbd_top.toml --release`` on T38: the own
+                               bench catches 23 of 30 against 26, and every other group
+                               passes (``runs/top_t38_whole_run.rst``, section 6). A release
                                allows no open item, so it cannot pass while the mutant row
                                stands.
 =============================  ==============================================================

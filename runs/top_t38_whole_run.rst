@@ -161,29 +161,40 @@ stands under the new version of the command, with the same survivors.
 6. The top at the release bars
 ==============================
 
-``signoff run signoff/kbd_top.toml --release -j 12`` was started on the
-same layouts at 12:06, once the whole run had ended. At the release bars
-an open item fails, so it could not pass while the mutant row is open; the
-run was to record the verdict. Its first 17 groups passed, as in the whole
-run::
+At the release bars an open item fails, so the top could not pass while
+the mutant row is open; the runs were to record the verdict.
 
-   PASS  gatesim      24 of 24 items passed, 834 s
-   PASS  parasitics   3 of 3 items passed, 1313 s
-   PASS  slack        48 of 48 items passed, 1340 s
-   PASS  rtl          7 of 7 items passed, 1520 s
-   PASS  grid         7 of 7 items passed, 1786 s
+The first run, ``signoff run signoff/kbd_top.toml --release -j 12`` from
+12:06, passed its first 17 groups. Its mutant check's Yosys step then
+ended within its 15 minutes, and the check went on to the survivors'
+proofs, writing a mutated netlist of 1.7 GB for each proof, several at
+once. The disk was full at 12:37 (the swap file of section 2 held 32 GB of
+it), and at 12:42 the kernel ended the sign-off command for memory, its
+own process holding 41 GB with the 32 GB of swap full. That run left no
+verdict. A run at the release bars cannot be cut down with ``--only`` ("a
+release runs every check").
 
-This time the mutant check's Yosys step ended within its 15 minutes, and
-the check went on to the survivors' proofs. It wrote a mutated netlist of
-1.7 GB for each proof, several at once, and the disk was full at 12:37
-(the swap file of section 2 held 32 GB of it). At 12:42 the kernel ended
-the sign-off command for memory, its own process holding 41 GB, with the
-32 GB of swap full. The run left no verdict. A run at the release bars
-cannot be cut down with ``--only`` ("a release runs every check"), and a
-second whole run did not fit in the session at a core count that would
-keep the proofs' memory down, so the top's verdict at the release bars is
-not recorded. The proofs that would have run are those of section 4, each
-under the same 20-second limit.
+The second run, the same command from a clone of commit 4c11ada at 13:48
+with 16 GB more of free disk (old output folders removed), ended at 15:50
+(122 minutes). It peaked at 48.3 GB of resident memory with at most 16.9
+GB in swap, and at 18 GB of free disk while the proofs ran::
+
+   FAIL  mutants      1 of 2 items passed, 2097 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+           note: survivors were not tried for differences that no output uses: the design is too large
+   PASS  lvs          7 of 7 items passed, 3090 s
+   PASS  ir           2 of 2 items passed, 4603 s
+   PASS  drc          3 of 3 items passed, 6416 s
+   PASS  routing      6 of 6 items passed, 7282 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL kbd_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Every other group passed, as in the whole run of section 3. At a release
+only the top's own bench counts for the mutant item, and it catches 23 of
+30 against 26. This time the survivors' proofs ran, each under its
+20-second limit, and none was decided (0 others proved equivalent). The
+top's verdict at the release bars is therefore SIGNOFF FAIL, on the mutant
+item alone; the engine's is SIGNOFF PASS (section 5).
 
 7. Open
 =======
@@ -194,6 +205,6 @@ under the same 20-second limit.
 - ``make signoff`` from a clean checkout, in one piece, has not been run
   on T38 at the top: the verdict of section 3 is from one whole run of the
   sign-off command on the layouts that such a checkout rebuilt.
-- The top at the release bars: the one run was ended by the kernel for
-  memory while the mutant check built its proofs (section 6), so no
-  verdict is recorded. It cannot pass while the mutant row is open.
+- The top at the release bars: SIGNOFF FAIL on the mutant item alone
+  (23 of 30 by the own bench against 26), which no run can pass while
+  the mutant row is open (section 6).

@@ -6,7 +6,7 @@ The subsystem detects four spatial layers of 64-QAM on every data subcarrier of 
 
 The top's placement density of run T38 is in `doc/images/kbd_top_density.png`, and the routed engine (run 33's floorplan, as in run 38) in `doc/images/kbd_engine_final.png`: four facing SRAM pairs with their pin channels on the west, the datapath towards the spine edge. The pictures are drawn by `make picture`.
 
-**Status: engine signed off; top not signed off (SIGNOFF OPEN on the mutant check).** Release 1.0 is the `make signoff` run from an empty build folder at commit a258ec2 (`runs/top_t38_release.rst`), which rebuilt engine run 38 and top run T38 (the same final DEFs, by checksum, as the builds that the flat timing, hand-off and pictures come from) and ran the sign-off command at each level. The engine gives SIGNOFF PASS there, and again under the release bars (`signoff run --release`, 29 checks), also with version 1.6d of the sign-off command (`runs/top_t38_whole_run.rst`, section 5). The top's sign-off did not end within that run. One whole run of the sign-off command on the same layouts, with version 1.6d at twelve cores, then gave `SIGNOFF OPEN kbd_top: 29 passed; open: mutants` (`runs/top_t38_whole_run.rst`): every group passed, DRC, LVS, routing, IR, slack 48 of 48 and the record of figures among them, except the mutant check, which stays open in `signoff/pending` as a limit of the command. It catches 25 of 30 mutants, 23 by the top's own bench against 26. Sign-off decides none of the survivors on a design this large: its proof of each mutant stops at a 20-second limit before it has read the design, and its other analysis is not tried. The project's own proofs (`make formal`) show that five of the seven survivors change nothing that the rest of the design reads, and the other two are argued unreachable. The top at the release bars cannot pass while that row is open, and its one run there left no verdict: the kernel ended it for memory while the mutant check built its proofs (`runs/top_t38_whole_run.rst`, section 6). Flat timing across both levels passes in func and shift at SS and FF, the project's own equivalence proof passes at both levels, and both levels' hand-off builds from a fresh clone to the same layouts. The design figures below come from the scripts of commit a258ec2, the bench and the proofs from commit b4af492, and the top's abstract with its widened openings at the channel-estimate pins from commit bcc1eeb. The RTL was frozen at commit b0272a4, with two changes since for reasons from sign-off: the reset synchronizer's test bypass (commit 0655c4e) and the LLR output stage (commit f2d57bc).
+**Status: engine signed off; top not signed off (SIGNOFF OPEN on the mutant check).** Release 1.0 is the `make signoff` run from an empty build folder at commit a258ec2 (`runs/top_t38_release.rst`), which rebuilt engine run 38 and top run T38 (the same final DEFs, by checksum, as the builds that the flat timing, hand-off and pictures come from) and ran the sign-off command at each level. The engine gives SIGNOFF PASS there, and again under the release bars (`signoff run --release`, 29 checks), also with version 1.6d of the sign-off command (`runs/top_t38_whole_run.rst`, section 5). The top's sign-off did not end within that run. One whole run of the sign-off command on the same layouts, with version 1.6d at twelve cores, then gave `SIGNOFF OPEN kbd_top: 29 passed; open: mutants` (`runs/top_t38_whole_run.rst`): every group passed, DRC, LVS, routing, IR, slack 48 of 48 and the record of figures among them, except the mutant check, which stays open in `signoff/pending` as a limit of the command. It catches 25 of 30 mutants, 23 by the top's own bench against 26. Sign-off decides none of the survivors on a design this large: its proof of each mutant stops at a 20-second limit before it has read the design, and its other analysis is not tried. The project's own proofs (`make formal`) show that five of the seven survivors change nothing that the rest of the design reads, and the other two are argued unreachable. At the release bars the top gives `SIGNOFF FAIL kbd_top: 29 passed; failed: mutants` (own bench 23 of 30 against 26, `runs/top_t38_whole_run.rst`, section 6), which it cannot pass while that row is open; the engine gives SIGNOFF PASS there. Flat timing across both levels passes in func and shift at SS and FF, the project's own equivalence proof passes at both levels, and both levels' hand-off builds from a fresh clone to the same layouts. The design figures below come from the scripts of commit a258ec2, the bench and the proofs from commit b4af492, and the top's abstract with its widened openings at the channel-estimate pins from commit bcc1eeb. The RTL was frozen at commit b0272a4, with two changes since for reasons from sign-off: the reset synchronizer's test bypass (commit 0655c4e) and the LLR output stage (commit f2d57bc).
 
 ## Targets and measured results
 
@@ -88,4 +88,4 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels a
 
 Closed: the specification and interface specification, the reference model, the whole RTL at full size with K set, frozen with the outlines derived from it (`doc/floorplan.rst`, section 1), the testbench at both levels with the workload's throughput, the QR unit's matrix rate and coverage, the whole-slot budget, the engine's whole sign-off and its release bars (engine run 38, release run), the top's grid and its drop at the engines, the M9 strap width (the top's DRC of T38), the tree balance between the levels and the LLR output stage, every sign-off group of the top but its mutant check, in one whole run of the sign-off command (top run T38, `runs/top_t38_whole_run.rst`, SIGNOFF OPEN on the mutant row alone), flat timing across both levels in every mode and corner, the equivalence of the routed netlists by the project's own proof and by sign-off's, the exceptions' accounting, the hand-off views of both levels, built from a fresh clone and read into a new timing session, the abstract's way in to the channel-estimate pins, routed at the chip level from a stand-in block in the notch with no violation, the engine budgets table, the notch keep-out as built, and the review findings (`doc/design_review.rst`).
 
-Open: the top's mutant check (`signoff/pending`, a `tool:` row; 23 of 30 by the own bench against 26, five survivors proved unobservable by the project's own proofs and two argued; sign-off cannot decide a survivor of the top), `make signoff` in one piece with the top's sign-off ended in it (the whole run of the top ran on the layouts that the release's `make signoff` rebuilt, not inside it), the top at the release bars (its one run was ended by the kernel for memory while the mutant check built its proofs, so no verdict is recorded, and it cannot pass with the mutant row open). A chip-level route to the channel-estimate pins was tried with a stand-in block in the notch and passes on the bus alone (`make notch-route`, *Integration Notes*, section 7), after the abstract's openings at those pins were widened; no route with the chip's other nets has been tried. The engine's port budgets stay at half the period on each side: a 60% output budget cost the engine up to 341 ps inside, and every engine edge meets flat with the budgets as they are (`runs/top_final_signoff.rst`, section 6). The release is described in `doc/release_notes.rst`.
+Open: the top's mutant check (`signoff/pending`, a `tool:` row; 23 of 30 by the own bench against 26, five survivors proved unobservable by the project's own proofs and two argued; sign-off cannot decide a survivor of the top), `make signoff` in one piece with the top's sign-off ended in it (the whole run of the top ran on the layouts that the release's `make signoff` rebuilt, not inside it), the top at the release bars (SIGNOFF FAIL on the mutant item alone, every other group passing). A chip-level route to the channel-estimate pins was tried with a stand-in block in the notch and passes on the bus alone (`make notch-route`, *Integration Notes*, section 7), after the abstract's openings at those pins were widened; no route with the chip's other nets has been tried. The engine's port budgets stay at half the period on each side: a 60% output budget cost the engine up to 341 ps inside, and every engine edge meets flat with the budgets as they are (`runs/top_final_signoff.rst`, section 6). The release is described in `doc/release_notes.rst`.
