@@ -175,7 +175,7 @@ verdict. A run at the release bars cannot be cut down with ``--only`` ("a
 release runs every check").
 
 The second run, the same command from a clone of commit 4c11ada at 13:48
-with 16 GB more of free disk (old output folders removed), ended at 15:50
+with 44 GB of free disk at its start (old output folders removed), ended at 15:50
 (122 minutes). It peaked at 48.3 GB of resident memory with at most 16.9
 GB in swap, and at 18 GB of free disk while the proofs ran::
 
