@@ -99,13 +99,15 @@ Condition                                                                ``rx_re
 =======================================================================  ============  ============
 Core in reset, or its first configuration word not yet arrived           low           low
 CTRL.run is 0 in the core's copy                                         low           low
-Dispatch-order queue holds 64 vectors whose LLR words have not left      low
+Dispatch-order queue full, and the port and skid registers also full     low
 Skid buffer full, its head waiting for an engine credit                  low
 Estimate set requested or open (section 6.2)                             low
 No set requested, or vectors still draining (section 6.2)                              low
 QR unit busy, or the owning engine has no QR credit                                    low
 ``ch_ready`` high in the previous cycle                                                low
 =======================================================================  ============  ============
+
+The dispatch-order queue holds the vectors whose LLR words the gather has not taken, 64 at most. A full queue stops dispatch, and ``rx_ready`` falls once the port and skid registers are also full. At most 68 vectors whose LLR words have not left the ``llr`` port are accepted.
 
 A column is registered at the port before it is checked, and the last row lets the port see its last mark before ``ch_ready`` can rise again. The ``ch`` port therefore takes at most one column every two cycles.
 
@@ -400,6 +402,7 @@ The fields are given in the following table. Unlisted bits read 0.
 ===========  =========  ==============  ===============================================================
 Register     Bits       Field           Meaning
 ===========  =========  ==============  ===============================================================
+ID           [31:0]     identification  0x4B42_4401
 CTRL         [0]        run             1 lets ``rx_ready`` and ``ch_ready`` rise, 0 holds both low
 CTRL         [12:8]     clip            clip magnitude C, 0 to 31
 STATUS       [0]        core ready      the top's port stages are out of reset
@@ -412,9 +415,10 @@ ERRCNT       [31:24]    overrun         words offered to an engine while not rea
 VECCNT       [31:0]     vectors         vectors accepted at ``rx``
 LLRCNT       [31:0]     LLR words       LLR words transferred at ``llr``
 MATCNT       [31:0]     matrices        QR words sent to the engines
+SCRATCH      [31:0]     scratch         read back as written
 ===========  =========  ==============  ===============================================================
 
-The error counters stop at 255, and the other counters wrap at 2\ :sup:`32`. All counters are core state, cleared by ``rst_n`` and not by ``hresetn``. The registers from STATUS to MATCNT show the last status word received from the core, so they lag the core by at most the bound of section 7.4.
+The error counters stop at 255, and the other counters wrap at 2\ :sup:`32`. All counters are core state, cleared by ``rst_n`` and not by ``hresetn``. VECCNT, LLRCNT and MATCNT count two ``clk`` cycles after the ``rx`` transfer, the ``llr`` transfer and the QR word's send. While every engine holds QR credit, a matrix's QR word is sent at most 210 cycles after its fourth beat, and a set closes at most 230 cycles after its last beat (the design gives 201 to 209 and 225 to 228 cycles). The registers from STATUS to MATCNT show the last status word received from the core, so they lag the core by at most the bound of section 7.4.
 
 =============
 6 Ordering
@@ -475,6 +479,8 @@ No last mark                          the set stays open with ``rx_ready`` low u
 
 One beat can count in more than one counter. A last-marked beat out of column order counts a column-order error and a partial matrix, and a beat after a core reset that carries no first mark and no column 0 counts a mark error and a column-order error.
 
+When ``rst_n`` falls inside a set, only matrices whose QR words were sent before the reset reached the core logic are written, and a matrix's QR word is sent at most 210 cycles after its fourth beat (section 5.3).
+
 6.5 Never-written subcarriers
 -----------------------------
 
@@ -484,7 +490,7 @@ No reset clears the channel store, so a word written before a reset is still use
 7 Resets
 ==========
 
-The minimum reset lengths are given in the *Specification*, section 4.2. Both resets are asserted asynchronously at the ports. ``rst_n`` reaches the core logic three or four ``clk`` edges after it falls, because the first stage after the synchronizer can resolve one cycle late. ``hresetn`` clears the AHB address-phase registers at the first ``hclk`` edge where it is low, and the rest of the fabric domain three or four edges later.
+The minimum reset lengths are given in the *Specification*, section 4.2. Both resets are asserted asynchronously at the ports. ``rst_n`` reaches the core logic three or four ``clk`` edges after it falls, because the first stage after the synchronizer can resolve one cycle late. ``hresetn`` clears the AHB address-phase and response registers at the first ``hclk`` edge where it is low, and the rest of the fabric domain three or four edges later.
 
 7.1 Transfers when a reset is asserted
 --------------------------------------
@@ -502,7 +508,7 @@ AHB-Lite                 ``hresetn``       lost, so a write leaves no effect and
 AHB-Lite                 ``rst_n``         not affected
 =======================  ================  ======================================================================
 
-While the core is in reset, ``rx_ready``, ``ch_ready`` and ``llr_valid`` are low, and every vector accepted before the reset whose LLR word has not left is lost. While ``hresetn`` is low, ``hreadyout`` is high and ``hresp`` is low, and no transfer is taken.
+While the core is in reset, ``rx_ready``, ``ch_ready`` and ``llr_valid`` are low, and every vector accepted before the reset whose LLR word has not left is lost. They are low after the fourth ``clk`` edge after ``rst_n`` falls, or the fifth when the first stage resolves late, so a transfer can complete at any edge up to then. From the first ``hclk`` edge where ``hresetn`` is low until it rises, ``hreadyout`` is high and ``hresp`` is low, and no transfer is taken.
 
 7.2 First transfer after each reset
 -----------------------------------
