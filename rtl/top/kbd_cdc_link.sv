@@ -85,11 +85,16 @@ module kbd_cdc_link #(
     .q     (req_sync)
   );
 
+  // The receiver acknowledges while it is in reset. A sender that was
+  // requesting then drops its request, so a word held from before the reset
+  // is never captured, and the sender loads its next word only after the
+  // acknowledge falls, which is after the release. The first word that a
+  // receiver takes after its reset is therefore loaded after the release.
   assign capture = dst_rst_n & req_sync & ~ack;
 
   always_ff @(posedge dst_clk) begin
     if (!dst_rst_n) begin
-      ack <= 1'b0;
+      ack <= 1'b1;
     end else if (capture) begin
       ack <= 1'b1;
     end else if (!req_sync) begin
