@@ -513,7 +513,7 @@ While the core is in reset, ``rx_ready``, ``ch_ready`` and ``llr_valid`` are low
 7.2 First transfer after each reset
 -----------------------------------
 
-After ``rst_n`` rises, the core's readies stay low until every engine is out of reset and the first configuration word has arrived. ``rx_ready`` then rises if CTRL.run is 1 and no set is requested. A transfer in the first cycle where a ready is high is accepted and processed like any other. If ``ch_valid`` is already high, the set is taken first (section 6.2). ``llr_valid`` rises only for vectors accepted after the reset.
+After ``rst_n`` rises, the core's readies stay low until every engine is out of reset and the first configuration word has arrived. That word is loaded after the core's release (section 7.4), so a CTRL write made during the reset is taken. ``rx_ready`` then rises if CTRL.run is 1 and no set is requested. With ``hresetn`` high and CTRL.run at 1, ``rx_ready`` rises at most 26 ``clk`` cycles after ``rst_n`` rises. The bench measures 18 to 21 cycles, and each of the three synchronizers on the way (the core reset, the acknowledge and the request) can add one cycle of its own clock when it resolves late. A transfer in the first cycle where a ready is high is accepted and processed like any other. If ``ch_valid`` is already high, the set is taken first (section 6.2). ``llr_valid`` rises only for vectors accepted after the reset.
 
 After ``hresetn`` rises, an address phase in the first cycle is captured. Its data phase is extended with ``hreadyout`` low by up to four cycles, until the register file is out of reset, and the transfer then completes as section 5.1 states. A read returns the reset value of section 5.2, and a write replaces it.
 
@@ -547,7 +547,7 @@ Change in the core to the registers STATUS to MATCNT               30 ns
 Rising edge of either reset to both copies refreshed               40 ns
 =================================================================  ==============
 
-A reset of one domain alone never leaves a corrupted word in the other, because the sender's held word is never reset. A crossing transfer cut by a reset is either completed with the whole word or not taken at all.
+A reset of one domain alone never leaves a corrupted word in the other, because the sender's held word is never reset. A crossing transfer cut by a reset is either completed with the whole word or not taken at all. A receiver holds its acknowledge high while it is in reset, so the first word that it takes after the release was loaded by the sender after the release, and no copy taken after a reset predates it.
 
 7.5 Engine reset
 ----------------

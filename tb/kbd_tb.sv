@@ -13,18 +13,22 @@ module kbd_tb;
   // ==========================================================================
 
   // about three times the longest run's length
-  localparam real WATCHDOG_NS   = 30000.0;
-  localparam real RESET_MIN_NS  = 160000.0;
-  localparam int  STALL_CYCLES  = 4000;
-  localparam int  READY_CYCLES  = 2000;
-  localparam int  MEASURE_FIRST = 64;
-  localparam int  MEASURE_LAST  = 320;
+  localparam real WATCHDOG_NS     = 30000.0;
+  localparam real RESET_MIN_NS    = 160000.0;
+  localparam real RESET_CONFIG_NS = 300000.0;
+  localparam int  STALL_CYCLES    = 4000;
+  localparam int  READY_CYCLES    = 2000;
+  localparam int  MEASURE_FIRST   = 64;
+  localparam int  MEASURE_LAST    = 320;
 
   // crossing bounds: CTRL write to the core, core change to the registers,
   // reset release to both copies
   localparam real CONFIG_NS  = 30.0;
   localparam real STATUS_NS  = 30.0;
   localparam real REFRESH_NS = 40.0;
+
+  // a vector moves the core's VECCNT two clk cycles after its rx transfer
+  localparam int  COUNT_DELAY_CYCLES = 2;
 
   // Uncontended latency from the rx transfer to the first edge the LLR word
   // is offered. The engine's channel read and rotation, its search, and its
@@ -331,6 +335,9 @@ module kbd_tb;
   real    measure_start_ns    = 0.0;
   real    measure_end_ns      = 0.0;
 
+  // entry n is the time the core's vector count became n after its reset
+  real    count_change_ns[$];
+
   // Matrix rate of a set whose columns are offered back to back. The check
   // of a set stops at the first cycle without a column offered, at a
   // malformed matrix, and while run is 0 or rst_n is low.
@@ -410,6 +417,7 @@ module kbd_tb;
       end
       u_score.push(expected_llr[rx_tag], same_side, rx_tag);
       vectors_since_reset++;
+      count_change_ns.push_back($realtime + real'(COUNT_DELAY_CYCLES) * period_ns);
       if (!hresetn) begin
         vectors_in_fabric_reset++;
       end
@@ -450,6 +458,85 @@ module kbd_tb;
       if (words_total == MEASURE_LAST) begin
         measure_end    = cycle;
         measure_end_ns = $realtime;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Register accesses seen at the bus
+  // ==========================================================================
+
+  real core_release_ns   = 0.0;
+  real fabric_release_ns = 0.0;
+
+  always @(posedge hresetn) begin
+    fabric_release_ns = $realtime;
+  end
+
+  // Each data phase runs from the edge that ends its address phase to the
+  // edge where hready is high.
+  logic        bus_data_phase     = 1'b0;
+  logic        bus_write          = 1'b0;
+  logic [11:0] bus_address        = '0;
+  logic [2:0]  bus_size           = '0;
+  real         bus_phase_start_ns = 0.0;
+  real         ctrl_write_ns      = 0.0;
+  event        ctrl_write_opened;
+
+  // VECCNT reads checked against the vector count at the port
+  logic count_reads_on     = 1'b0;
+  logic count_zero_allowed = 1'b1;
+  int   count_reads        = 0;
+  int   count_zero_reads   = 0;
+  real  count_age_ns       = 0.0;
+
+  // A value other than 0 must be one that the core held at some time from
+  // the status bound before the data phase to its end.
+  function automatic void check_count_read(logic [31:0] value, real start_ns, real end_ns);
+    int  latest;
+    real left_ns;
+    count_reads++;
+    latest = count_change_ns.size() - 1;
+    if (value == 0 && count_zero_allowed) begin
+      count_zero_reads++;
+      return;
+    end
+    if (longint'(value) > longint'(latest) || count_change_ns[value] > end_ns) begin
+      fail($sformatf("VECCNT read %0d, a count the core had not reached by the end of the data phase (%0d vectors taken)",
+                     value, latest));
+      return;
+    end
+    if (int'(value) < latest) begin
+      left_ns = start_ns - count_change_ns[value + 1];
+      if (left_ns > count_age_ns) begin
+        count_age_ns = left_ns;
+      end
+      if (left_ns > STATUS_NS) begin
+        fail($sformatf("VECCNT read %0d, a count the core left %0.1f ns before the data phase, beyond the %0.0f ns bound",
+                       value, left_ns, STATUS_NS));
+      end
+    end
+  endfunction
+
+  always @(posedge hclk) begin
+    if (hresetn !== 1'b1) begin
+      bus_data_phase = 1'b0;
+    end else if (hready === 1'b1) begin
+      if (bus_data_phase && hresp === 1'b0 && bus_size == HSIZE_WORD) begin
+        if (bus_write && bus_address == REG_CTRL) begin
+          ctrl_write_ns = $realtime;
+        end
+        if (!bus_write && bus_address == REG_VECCNT && count_reads_on) begin
+          check_count_read(hrdata, bus_phase_start_ns, $realtime);
+        end
+      end
+      bus_data_phase     = hsel && htrans[1];
+      bus_write          = hwrite;
+      bus_address        = haddr;
+      bus_size           = hsize;
+      bus_phase_start_ns = $realtime;
+      if (bus_data_phase && bus_write && bus_address == REG_CTRL) begin
+        -> ctrl_write_opened;
       end
     end
   end
@@ -530,6 +617,9 @@ module kbd_tb;
     vectors_since_reset = 0;
     words_since_reset   = 0;
     rst_n = 1'b1;
+    core_release_ns = $realtime;
+    count_change_ns.delete();
+    count_change_ns.push_back($realtime);
     $display("core reset of %0d cycles released at %0.3f ns, %0d LLR words lost", cycles, $realtime, lost);
   endtask
 
@@ -560,6 +650,9 @@ module kbd_tb;
     #(random_phase(period_ns));
     rst_n               = 1'b1;
     judging             = 1'b1;
+    core_release_ns     = $realtime;
+    count_change_ns.delete();
+    count_change_ns.push_back($realtime);
     vectors_since_reset = 0;
     words_since_reset   = 0;
     words_total         = 0;
@@ -1390,6 +1483,215 @@ module kbd_tb;
   endtask
 
   // ==========================================================================
+  // Configuration and status across single resets
+  // ==========================================================================
+
+  localparam int READY_RESETS    = 40;
+  localparam int HELD_RESETS     = 8;
+  localparam int LATE_RESETS     = 60;
+  localparam int COUNT_RESETS    = 40;
+  localparam int HELD_CYCLES     = 4000;
+  localparam int LATE_CYCLES     = 1000;
+  localparam int OFFERED_VECTORS = 64;
+
+  localparam logic [31:0] CTRL_STOP = 32'h0000_1F00;
+
+  task automatic wait_until(real time_ns);
+    if (time_ns > $realtime) begin
+      #(time_ns - $realtime);
+    end
+  endtask
+
+  // vectors flowing before a reset, with more still offered behind them
+  task automatic start_vectors();
+    send_group(31, OFFERED_VECTORS);
+    repeat (draw(24)) @(posedge clk);
+  endtask
+
+  // vectors taken after from_ns, with more still offered
+  task automatic expect_no_vectors(real from_ns, int cycles, string condition);
+    int  taken;
+    real first_ns;
+    real last_ns;
+    taken = 0;
+    repeat (cycles) begin
+      @(posedge clk);
+      if (rx_valid && rx_ready === 1'b1 && $realtime > from_ns) begin
+        if (taken == 0) begin
+          first_ns = $realtime;
+        end
+        last_ns = $realtime;
+        taken++;
+      end
+    end
+    if (taken > 0) begin
+      fail($sformatf("%0d vectors taken %s, %0.1f to %0.1f ns after the CTRL write's data phase",
+                     taken, condition, first_ns - ctrl_write_ns, last_ns - ctrl_write_ns));
+    end
+    if (!rx_valid) begin
+      fail($sformatf("no vector left offered at the end of the window %s", condition));
+    end
+  endtask
+
+  task automatic resume_vectors();
+    int taken_before;
+    int waited;
+    taken_before = u_rx.transferred;
+    set_control(31, 1'b1);
+    waited = 0;
+    while (u_rx.transferred == taken_before && u_rx.pending() > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited == READY_CYCLES) begin
+        fail($sformatf("no vector taken %0d cycles after CTRL.run was written to 1", READY_CYCLES));
+        finish_run();
+      end
+    end
+    drain();
+  endtask
+
+  // clk edges from the release of rst_n until rx_ready is high after one
+  task automatic measure_reset_to_ready();
+    int cycles;
+    int most;
+    int least;
+    most  = 0;
+    least = READY_CYCLES;
+    for (int reset = 0; reset < READY_RESETS; reset++) begin
+      repeat (1 + draw(8)) @(posedge clk);
+      core_reset(CORE_RESET_CYCLES + draw(16), random_phase(HCLK_PERIOD_NS));
+      cycles = 0;
+      do begin
+        @(posedge clk);
+        cycles++;
+        @(negedge clk);
+      end while (rx_ready !== 1'b1 && cycles < READY_CYCLES);
+      if (rx_ready !== 1'b1) begin
+        fail($sformatf("rx_ready still low %0d cycles after reset", READY_CYCLES));
+        finish_run();
+      end
+      most  = (cycles > most) ? cycles : most;
+      least = (cycles < least) ? cycles : least;
+    end
+    $display("rst_n release to rx_ready: %0d to %0d clk cycles over %0d core resets", least, most,
+             READY_RESETS);
+    $display("FIGURE reset_to_ready_clk_max %0d", most);
+  endtask
+
+  // CTRL.run written to 0 while rst_n is low, with vectors offered
+  task automatic stop_in_core_reset(int cycles, int offset);
+    start_vectors();
+    #(random_phase(HCLK_PERIOD_NS));
+    fork
+      core_reset(cycles, 0.0);
+      begin
+        repeat (offset) @(posedge clk);
+        write_register(REG_CTRL, CTRL_STOP);
+        if (rst_n !== 1'b0) begin
+          fail("the CTRL write ended after the core reset");
+        end
+      end
+    join
+    expect_no_vectors(core_release_ns, HELD_CYCLES,
+                      $sformatf("after a core reset of %0d cycles with CTRL.run written to 0 %0d cycles into it",
+                                cycles, offset));
+    expect_register("CTRL after the core reset", REG_CTRL, CTRL_STOP);
+    resume_vectors();
+  endtask
+
+  // rst_n falls inside the data phase of a CTRL write that sets run to 0.
+  // Only some phases of the crossing's handshake hold a word from before the
+  // write at that point, so the run repeats it many times.
+  task automatic stop_before_core_reset(real delay_ns);
+    start_vectors();
+    fork
+      write_register(REG_CTRL, CTRL_STOP);
+      begin
+        @(ctrl_write_opened);
+        #(delay_ns);
+        core_reset(CORE_RESET_CYCLES, 0.0);
+      end
+    join
+    expect_no_vectors(ctrl_write_ns + CONFIG_NS, LATE_CYCLES,
+                      $sformatf("later than %0.0f ns after a CTRL write with rst_n falling %0.1f ns into its data phase",
+                                CONFIG_NS, delay_ns));
+    resume_vectors();
+  endtask
+
+  // VECCNT read soon after each fabric reset, and again once both copies
+  // must be refreshed, with vectors flowing throughout
+  task automatic counts_after_fabric_resets();
+    logic [31:0] value;
+    logic        feeding;
+    feeding        = 1'b1;
+    count_reads_on = 1'b1;
+    fork
+      while (feeding) begin
+        if (u_rx.pending() < 8) begin
+          send_group(31, 1);
+        end else begin
+          @(negedge clk);
+        end
+      end
+      begin
+        for (int reset = 0; reset < COUNT_RESETS; reset++) begin
+          repeat (4 + draw(12)) @(posedge hclk);
+          fabric_reset(FABRIC_RESET_CYCLES, random_phase(HCLK_PERIOD_NS));
+          wait_until(fabric_release_ns + 10.0 + random_phase(10.0));
+          count_zero_allowed = 1'b1;
+          read_register(REG_VECCNT, value);
+          wait_until(fabric_release_ns + REFRESH_NS);
+          count_zero_allowed = 1'b0;
+          read_register(REG_VECCNT, value);
+        end
+        feeding = 1'b0;
+      end
+    join
+    count_reads_on = 1'b0;
+    $display("VECCNT read %0d times after %0d fabric resets, %0d reads of 0, oldest count %0.1f ns behind the core, bound %0.0f ns",
+             count_reads, COUNT_RESETS, count_zero_reads, count_age_ns, STATUS_NS);
+  endtask
+
+  task automatic run_reset_config();
+    int cycles;
+    int offset;
+    u_rx.set_gap(0);
+    u_llr.set_ready(100);
+    boundary_modes = 0;
+    start_up();
+    load_case("clip");
+    send_set();
+    drain();
+    wait_set_written();
+
+    measure_reset_to_ready();
+
+    // run at 0 written in the core reset, the extremes first
+    for (int reset = 0; reset < HELD_RESETS; reset++) begin
+      if (reset == 0) begin
+        cycles = 72;
+        offset = 30;
+      end else if (reset == 1) begin
+        cycles = 272;
+        offset = 10;
+      end else begin
+        cycles = 72 + draw(201);
+        offset = 10 + draw(21);
+      end
+      stop_in_core_reset(cycles, offset);
+    end
+
+    // rst_n falling 0.2 to 1.2 ns into the data phase of the write
+    for (int reset = 0; reset < LATE_RESETS; reset++) begin
+      stop_before_core_reset(0.2 + real'(reset % 6) * 0.2);
+    end
+
+    counts_after_fabric_resets();
+    drain();
+    check_counters('0, vectors_since_reset, words_since_reset, 0);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -1399,6 +1701,8 @@ module kbd_tb;
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "reset_min") begin
       limit_ns = RESET_MIN_NS;
+    end else if (test_name == "reset_config") begin
+      limit_ns = RESET_CONFIG_NS;
     end
     #(limit_ns);
     fail($sformatf("watchdog: the run did not end within %0.0f ns", limit_ns));
@@ -1430,6 +1734,7 @@ module kbd_tb;
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();
       "reset_min":    run_reset_min();
+      "reset_config": run_reset_config();
       "ahb":          run_ahb();
       "malformed":    run_malformed();
       "clip":         run_clip();

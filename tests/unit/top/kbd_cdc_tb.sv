@@ -135,6 +135,38 @@ module kbd_cdc_tb;
     fabric_rst_q <= fabric_rst_n;
   end
 
+  // The first word that a receiver takes after its own reset must have been
+  // loaded after the release. A word carries the sending counter at its load,
+  // so it is compared with the counter when the receiver's reset rose.
+  logic [HALF-1:0] down_mark;
+  logic [HALF-1:0] up_mark;
+  logic            down_seen_q;
+  logic            up_seen_q;
+  int              first_words;
+
+  always @(posedge core_rst_n) down_mark = down_count;
+  always @(posedge fabric_rst_n) up_mark = up_count;
+
+  always @(negedge clk) begin
+    if (checking && down_seen && !down_seen_q) begin
+      first_words++;
+      if (HALF'(down_word[HALF-1:0] - down_mark) >= HALF'(1 << (HALF - 1)))
+        fail($sformatf("first word to clk after its reset was loaded %0d hclk cycles before the release",
+                       HALF'(down_mark - down_word[HALF-1:0])));
+    end
+    down_seen_q <= down_seen;
+  end
+
+  always @(negedge hclk) begin
+    if (checking && up_seen && !up_seen_q) begin
+      first_words++;
+      if (HALF'(up_word[HALF-1:0] - up_mark) >= HALF'(1 << (HALF - 1)))
+        fail($sformatf("first word to hclk after its reset was loaded %0d clk cycles before the release",
+                       HALF'(up_mark - up_word[HALF-1:0])));
+    end
+    up_seen_q <= up_seen;
+  end
+
   // A captured word must have been held stable for a whole receiver cycle,
   // which is what the bound of one core period on the word's paths gives.
   realtime          down_change;
@@ -261,6 +293,7 @@ module kbd_cdc_tb;
     up_load      = '{0, 0};
     down_updates = 0;
     up_updates   = 0;
+    first_words  = 0;
     checking     = 1'b0;
     down_count   = $urandom;
     up_count     = $urandom;
@@ -296,6 +329,7 @@ module kbd_cdc_tb;
 
     $display("%0d words to clk, %0d words to hclk, %0d errors", down_updates, up_updates, errors);
     $display("change to copy: %0t to clk, %0t to hclk", down_worst, up_worst);
+    $display("%0d first words after a receiver reset", first_words);
     if (down_worst > CHANGE_LIMIT_PS || up_worst > CHANGE_LIMIT_PS) fail("a change took too long to cross");
     if (down_updates < 100 || up_updates < 100) fail("too few words crossed");
     if (errors == 0) $display("BENCH PASS");
