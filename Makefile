@@ -281,9 +281,14 @@ build/sram_views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/sram
 
 sram-views: $(SRAM_VIEWS)
 
-checks: place
+# The floorplan checks read the placed design, and the SLVT share the
+# delivered netlist, after the tree, routing and repair stages have added
+# their buffers.
+FINAL_NETLIST ?= $(BUILD_DIR)/final.v
+
+checks: final
 	$(if $(LEVEL_CHECKS),$(LEVEL_CHECKS),@echo "$(LEVEL): no floorplan checks in $(FLOW_DIR)/$(LEVEL)/config.mk"; exit 1)
-	python3 scripts/check_vt_share.py --netlist $(PLACED_DEF:.def=.v)
+	python3 scripts/check_vt_share.py --netlist $(FINAL_NETLIST)
 
 early: place $(SRAM_VIEWS)
 	signoff run signoff/$(LEVEL).toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/so_early
@@ -408,12 +413,12 @@ signoff:
 	$(call signoff_step,kbd_engine sign-off,$(LEVEL_MAKE) signoff-level LEVEL=kbd_engine)
 	$(call signoff_step,kbd_engine floorplan and SLVT share,$(LEVEL_MAKE) checks LEVEL=kbd_engine)
 	$(call signoff_step,kbd_engine flow results,python3 scripts/check_flow_results.py --level kbd_engine --build build/kbd_engine --stage final)
-	$(call signoff_step,kbd_engine scan shift,python3 scripts/scan_shift.py --level kbd_engine --stage place)
+	$(call signoff_step,kbd_engine scan shift,python3 scripts/scan_shift.py --level kbd_engine --stage final)
 	$(call signoff_step,kbd_engine four-state reset,scripts/xcheck_reset.sh kbd_engine)
 	$(call signoff_step,kbd_top sign-off,$(LEVEL_MAKE) signoff-level LEVEL=kbd_top)
 	$(call signoff_step,kbd_top floorplan and SLVT share,$(LEVEL_MAKE) checks LEVEL=kbd_top)
 	$(call signoff_step,kbd_top flow results,python3 scripts/check_flow_results.py --level kbd_top --build build/kbd_top --stage final)
-	$(call signoff_step,kbd_top scan shift,python3 scripts/scan_shift.py --level kbd_top --stage place)
+	$(call signoff_step,kbd_top scan shift,python3 scripts/scan_shift.py --level kbd_top --stage final)
 	$(call signoff_step,kbd_top four-state reset,scripts/xcheck_reset.sh kbd_top)
 	$(call signoff_step,route to the channel-estimate pins,$(LEVEL_MAKE) notch-route)
 	$(call signoff_step,drop at each engine,python3 scripts/engine_row_drop.py --ir build/kbd_top/signoff/ir --engine-report build/kbd_engine/signoff/report.json)
@@ -443,7 +448,7 @@ formal:
 ci-engine:
 	$(LEVEL_MAKE) views gds checks early LEVEL=kbd_engine
 	python3 scripts/check_flow_results.py --level kbd_engine --build build/kbd_engine --stage final
-	python3 scripts/scan_shift.py --level kbd_engine --stage place
+	python3 scripts/scan_shift.py --level kbd_engine --stage final
 	scripts/xcheck_reset.sh kbd_engine
 	$(LEVEL_MAKE) equiv LEVEL=kbd_engine
 
@@ -452,7 +457,7 @@ ci-top: ci-engine
 	python3 scripts/check_flow_results.py --level kbd_top --build build/kbd_top --stage final
 	$(LEVEL_MAKE) notch LEVEL=kbd_top
 	$(LEVEL_MAKE) notch-route
-	python3 scripts/scan_shift.py --level kbd_top --stage place
+	python3 scripts/scan_shift.py --level kbd_top --stage final
 	scripts/xcheck_reset.sh kbd_top
 	$(LEVEL_MAKE) equiv LEVEL=kbd_top
 	$(LEVEL_MAKE) flat
