@@ -134,35 +134,132 @@ foreach path [find_timing_paths -path_delay max -slack_max $trim_setup -group_pa
 puts "eco: $slvt_swapped hold buffers swapped to SLVT on ends short of setup"
 
 # ============================================================================
+# Port paths as flat timing reads them
+# ============================================================================
+
+# Flat timing counts the port budgets from the register nearest the mean
+# clock arrival over every register, the engines' included, and this
+# session's constraints from the one nearest the mean over the top's own.
+# The two references sit on different branches of the tree, so they differ
+# in arrival and in the tree they share with each port register (run T39:
+# llr_data[108] +32.4 ps hold here and -7.2 ps flat). The flat reference is
+# found here from the top's registers and each engine's clk pin plus its
+# mean register arrival, weighted by its register count, and the output
+# ports' hold is read against it for the mend below.
+set file [open $engine_views/${engine_master}_slow.arrival]
+set text [read $file]
+close $file
+if {![regexp {registers\s+([0-9]+)} $text -> engine_registers]} {
+    error "eco: no register count in the engine's view"
+}
+
+# One reference for both corners, the register whose arrival lies nearest
+# each corner's mean at the corner where it lies furthest, late arrivals
+# standing for SS and early ones for FF. An engine stands for its registers
+# at its clk pin plus its mean register arrival.
+proc flat_reference {} {
+    set candidates {}
+    set sums   {slow 0.0 fast 0.0}
+    set count  0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {[get_property [get_property $pin instance] ref_name] eq $::engine_master} continue
+        set slow [get_property $pin arrival_max_rise]
+        set fast [get_property $pin arrival_min_rise]
+        lappend candidates [list $pin $slow $fast 0.0 0.0]
+        dict set sums slow [expr {[dict get $sums slow] + $slow}]
+        dict set sums fast [expr {[dict get $sums fast] + $fast}]
+        incr count
+    }
+    set registers   $::engine_registers
+    set inside_slow [engine_mean_insertion slow]
+    set inside_fast [engine_mean_insertion fast]
+    foreach inst [get_cells -filter "ref_name == $::engine_master" *] {
+        set pin  [get_pins -of_objects $inst -filter "is_clock == 1"]
+        set slow [expr {[get_property $pin arrival_max_rise] + $inside_slow}]
+        set fast [expr {[get_property $pin arrival_min_rise] + $inside_fast}]
+        lappend candidates [list $pin $slow $fast $inside_slow $inside_fast]
+        dict set sums slow [expr {[dict get $sums slow] + $registers * $slow}]
+        dict set sums fast [expr {[dict get $sums fast] + $registers * $fast}]
+        incr count $registers
+    }
+    set mean_slow [expr {[dict get $sums slow] / $count}]
+    set mean_fast [expr {[dict get $sums fast] / $count}]
+    set best {}
+    set best_off 1e9
+    foreach candidate $candidates {
+        lassign $candidate pin slow fast
+        set off [expr {max(abs($slow - $mean_slow), abs($fast - $mean_fast))}]
+        if {$off < $best_off} {
+            set best $candidate
+            set best_off $off
+        }
+    }
+    lassign $best pin slow fast
+    puts [format "eco: flat reference %s, %.1f ps at SS and %.1f ps at FF against means of %.1f and %.1f ps" \
+        [get_full_name $pin] $slow $fast $mean_slow $mean_fast]
+    return $best
+}
+
+# The port delays of the constraints, put back as they were. Reading the
+# constraints again would choose their reference on extracted parasitics,
+# where this session and sign-off chose it without them.
+set port_groups [list $rx_in [get_ports rx_ready] $rx_budget \
+                      $ch_in [get_ports ch_ready] $ch_budget \
+                      $llr_in [get_ports {llr_valid llr_data[*]}] $llr_budget]
+set core_inputs  [concat $rx_in $ch_in $llr_in]
+set core_outputs [get_ports {rx_ready ch_ready llr_valid llr_data[*]}]
+
+proc time_ports_flat {} {
+    lassign [flat_reference] pin slow fast inside_slow inside_fast
+    unset_input_delay -clock clk $::core_inputs
+    unset_output_delay -clock clk $::core_outputs
+    foreach {inputs outputs budget} $::port_groups {
+        set_input_delay -clock clk -reference_pin $pin -max [expr {$budget + $inside_slow}] $inputs
+    }
+    set_output_delay -clock clk -reference_pin $pin -min [expr {-$inside_fast}] $::core_outputs
+}
+
+proc time_ports_as_constrained {} {
+    unset_input_delay -clock clk $::core_inputs
+    unset_output_delay -clock clk $::core_outputs
+    foreach {inputs outputs budget} $::port_groups {
+        set_input_delay  {*}$::core -max $budget $inputs
+        set_input_delay  {*}$::core -min 0       $inputs
+        set_output_delay {*}$::core -max $budget $outputs
+        set_output_delay {*}$::core -min 0       $outputs
+    }
+}
+
+# ============================================================================
 # Hold ends that repair left
 # ============================================================================
 
 # Repair stopped short of the hold margin on llr_ready's flip-flops in run
 # T33 (-8.1 ps at FF) with 25 to 52 ps of setup to spare at SS. Each such
-# end gets buffers ahead of its D pin, as many as its setup slack pays for.
-# They are SLVT for the ratio above (the library gives BUFx2 11.0 ps at FF
-# and 17.9 ps at SS, at a 10 ps slew and 1.4 fF).
+# end gets buffers ahead of its D pin, as many as its setup slack pays for,
+# and each output port short of hold in flat timing gets them ahead of its
+# output buffer. They are SLVT for the ratio above (the library gives BUFx2
+# 11.0 ps at FF and 17.9 ps at SS, at a 10 ps slew and 1.4 fF).
 time_extracted
 set mend_master BUFx2_ASAP7_75t_SL
 set mend_fast   10.0
 set mend_slow   20.0
+set flat_margin 8.0
+set vt_hold_target 3.0
+
 # On ends that start at an input port the flow reads setup optimistically:
 # in run T37 two mend buffers left u_llr_out.llr_valid at about +19.5 ps
-# here, sign-off's timing of the top read +3.3 ps at SS, and flat timing,
-# whose port reference is the mean over the engines' registers as well,
+# here, sign-off's timing of the top read +3.3 ps at SS, and flat timing
 # -0.1 ps. Such ends keep 20 ps of the flow's setup instead of 3.
 set mend_port_setup_margin 20
-set mend_buffers {}
-set unchanged {}
-foreach inst [[ord::get_db_block] getInsts] {
-    dict set unchanged [$inst getName] 1
-}
-global_route -start_incremental
+set mend_list  {}
+set mend_setup {}
 foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -group_path_count 100 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} continue
-    set hold  [get_property $pin slack_min]
-    set setup [get_property $pin slack_max]
+    set name   [get_full_name $pin]
+    set hold   [get_property $pin slack_min]
+    set setup  [get_property $pin slack_max]
     set margin $eco_setup_margin
     set late [find_timing_paths -path_delay max -to $pin -group_path_count 1]
     if {[llength $late] && [get_property [get_property [lindex $late 0] startpoint] is_port]} {
@@ -170,18 +267,90 @@ foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_margin -gro
     }
     set count [expr {min(int(ceil(($eco_hold_margin - $hold) / $mend_fast)),
                          int(floor(($setup - $margin) / $mend_slow)))}]
-    if {$count > 0} {
-        # The net loses its D pin, so its routed wire must go
-        set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+    lappend mend_list [list $name $count]
+    dict set mend_setup $name [expr {$setup - $margin - max($count, 0) * $mend_slow}]
+    puts [format "eco: %s hold %.1f ps, setup %.1f ps, %d buffers" $name $hold $setup [expr {max($count, 0)}]]
+}
+
+set output_holds {}
+foreach port $core_outputs {
+    dict set output_holds [get_full_name $port] [get_property $port slack_min]
+}
+time_ports_flat
+foreach port $core_outputs {
+    set hold [get_property $port slack_min]
+    if {$hold >= $flat_margin} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    set load   [get_pins -of_objects [get_property $driver instance] -filter "direction == input"]
+    if {[llength $load] != 1} {
+        error "eco: [get_full_name $port] is not driven by an output buffer"
+    }
+    set count  [expr {int(ceil(($flat_margin - $hold) / $mend_fast))}]
+    lappend mend_list [list [get_full_name $load] $count]
+    puts [format "eco: %s flat hold %.1f ps, %d buffers at %s" [get_full_name $port] $hold $count [get_full_name $load]]
+}
+time_ports_as_constrained
+dict for {name hold} $output_holds {
+    if {abs([get_property [get_ports $name] slack_min] - $hold) > 0.05} {
+        error [format "eco: %s reads %.1f ps of hold once its delays are set again, %.1f ps before" \
+            $name [get_property [get_ports $name] slack_min] $hold]
+    }
+}
+
+# An end short of hold that cannot pay for a whole buffer takes a slower
+# threshold voltage on the cells of its early path instead, nearest the end
+# first, one step at a time (SLVT to LVT to RVT), while its setup pays.
+set vt_steps 0
+foreach mend $mend_list {
+    lassign $mend name count
+    set pin  [get_pins $name]
+    if {$count > 0 || [get_property $pin slack_min] >= $vt_hold_target} continue
+    set spare [dict get $mend_setup $name]
+    set path  [find_timing_paths -path_delay min -to $pin -group_path_count 1]
+    set cells {}
+    foreach point [lreverse [get_property $path points]] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] ne "output" || [get_property $point_pin is_port]} continue
+        lappend cells [get_full_name [get_property $point_pin instance]]
+    }
+    foreach cell $cells {
+        set inst   [[ord::get_db_block] findInst $cell]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> function vt]} continue
+        set slower [[ord::get_db] findMaster ${function}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+        if {$slower eq "NULL"} continue
+        set setup_before [get_property $pin slack_max]
+        $inst swapMaster $slower
+        set spare [expr {$spare - ($setup_before - [get_property $pin slack_max])}]
+        if {$spare < 0} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+            break
         }
+        incr vt_steps
+        puts [format "eco: %s to %s, hold %.1f ps" $cell [$slower getName] [get_property $pin slack_min]]
+        if {[get_property $pin slack_min] >= $vt_hold_target} break
+    }
+}
+puts "eco: $vt_steps cells to a slower threshold voltage on hold ends"
+
+set mend_buffers {}
+set unchanged {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set unchanged [$inst getName] 1
+}
+global_route -start_incremental
+foreach mend $mend_list {
+    lassign $mend name count
+    if {$count <= 0} continue
+    # The net loses its load pin, so its routed wire must go
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
     for {set index 0} {$index < $count} {incr index} {
-        lappend mend_buffers [get_full_name [insert_buffer -buffer_cell $mend_master -load_pins [get_full_name $pin] \
+        lappend mend_buffers [get_full_name [insert_buffer -buffer_cell $mend_master -load_pins $name \
             -buffer_name hold_mend -net_name hold_mend]]
     }
-    puts [format "eco: %s hold %.1f ps, setup %.1f ps, %d buffers" [get_full_name $pin] $hold $setup [expr {max($count, 0)}]]
 }
 puts "eco: [llength $mend_buffers] buffers on hold ends"
 
