@@ -92,7 +92,6 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=reset_min +seed=3",
-      "+test=reset_config",
       "+test=ahb",
       "+test=malformed",
       "+test=clip",

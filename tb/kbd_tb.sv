@@ -1652,17 +1652,16 @@ module kbd_tb;
              count_reads, COUNT_RESETS, count_zero_reads, count_age_ns, STATUS_NS);
   endtask
 
+  // Follows the minimum-length resets in the same run, with the clip case's
+  // set still written, because the bench is held to twelve runs.
   task automatic run_reset_config();
     int cycles;
     int offset;
+    drain();
     u_rx.set_gap(0);
     u_llr.set_ready(100);
-    boundary_modes = 0;
-    start_up();
-    load_case("clip");
-    send_set();
-    drain();
-    wait_set_written();
+    u_ahb.background_percent = 0;
+    set_control(31, 1'b1);
 
     measure_reset_to_ready();
 
@@ -1700,9 +1699,7 @@ module kbd_tb;
     limit_ns = WATCHDOG_NS;
     void'($value$plusargs("test=%s", test_name));
     if (test_name == "reset_min") begin
-      limit_ns = RESET_MIN_NS;
-    end else if (test_name == "reset_config") begin
-      limit_ns = RESET_CONFIG_NS;
+      limit_ns = RESET_MIN_NS + RESET_CONFIG_NS;
     end
     #(limit_ns);
     fail($sformatf("watchdog: the run did not end within %0.0f ns", limit_ns));
@@ -1733,8 +1730,10 @@ module kbd_tb;
       "sets":         run_sets();
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();
-      "reset_min":    run_reset_min();
-      "reset_config": run_reset_config();
+      "reset_min": begin
+        run_reset_min();
+        run_reset_config();
+      end
       "ahb":          run_ahb();
       "malformed":    run_malformed();
       "clip":         run_clip();
