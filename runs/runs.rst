@@ -594,6 +594,26 @@ utilization over the bounding box.
      - 0
      - n/a
      - ``top_t38_release``, ``top_t38_drc_mutants``, ``top_t38_whole_run``
+   * - T39a
+     - RTL with the crossing's acknowledge held in reset (52,521 cells), engine 38, T38's scripts
+     - final
+     - +23.3
+     - 0.0
+     - -2.3
+     - 0
+     - 0
+     - n/a
+     - ``top_t39_crossing``
+   * - T39
+     - T39a with output-port hold mended as flat timing reads it and threshold-voltage steps on small hold misses; flat timing passes; one whole sign-off run ends SIGNOFF OPEN, every group passing but the mutant check
+     - final
+     - +12.5
+     - 0.0
+     - +1.7
+     - 0
+     - 0
+     - n/a
+     - ``top_t39_crossing``
    * - 13
      - RTL with the read and write chains registered in each pair (34,404 cells), fence of one gate level
      - global route
