@@ -20,7 +20,7 @@ Integration Notes
 2 Ports and Edges
 ====================
 
-The ports are grouped by edge in the following table. The port functions and word formats are given in the *Interface Specification*, section 1. Spans are the pin centres in um from the die's south-west corner, read from the abstract of top run T38 (unchanged since top run T31).
+The ports are grouped by edge in the following table. The port functions and word formats are given in the *Interface Specification*, section 1. Spans are the pin centres in um from the die's south-west corner, read from the abstract of top run T39 (unchanged since top run T31).
 
 ======================  ===========================================  =========================  ======  ===============================
 Interface               Ports                                        Edge                       Layers  Span (um)
@@ -60,45 +60,45 @@ Clock      Functional       Scan shift       Relation
 
 Every crossing between the two clocks is inside the macro. Both clocks must run during either reset.
 
-The clock pins carry the delays of the macro's own clock trees, which the timing views give as the earliest and latest arrival at a register behind the pin. The chip's clock tree must balance the macro's registers against its own through these delays. The figures of top run T38 (with the views of engine run 38) for a rising edge at an input slew of 10 ps are given in the following table, with the minimum period that each view gives the pin (``scripts/check_timing_views.py``). The arrivals on ``clk`` include the engines' registers, whose views carry the engine's own insertion.
+The clock pins carry the delays of the macro's own clock trees, which the timing views give as the earliest and latest arrival at a register behind the pin. The chip's clock tree must balance the macro's registers against its own through these delays. The figures of top run T39 (with the views of engine run 38) for a rising edge at an input slew of 10 ps are given in the following table, with the minimum period that each view gives the pin (``scripts/check_timing_views.py``). The arrivals on ``clk`` include the engines' registers, whose views carry the engine's own insertion.
 
 =========  ======  ================  ================  ===================
 Pin        Corner  Earliest (ps)     Latest (ps)       Minimum period (ps)
 =========  ======  ================  ================  ===================
-``clk``    SS      587.0             791.6             702.4
-``clk``    TT      447.4             608.1             510.0
-``clk``    FF      367.6             503.7             411.6
-``hclk``   SS      126.8             137.2             875.2
-``hclk``   TT      94.8              102.8             587.2
-``hclk``   FF      76.4              82.8              428.0
+``clk``    SS      583.2             801.4             685.7
+``clk``    TT      449.9             615.1             503.8
+``clk``    FF      373.6             508.3             413.1
+``hclk``   SS      124.8             135.7             784.1
+``hclk``   TT      92.9              101.2             531.1
+``hclk``   FF      74.7              81.4              398.8
 =========  ======  ================  ================  ===================
 
-The engine's view of engine run 33 gave its ``clk`` pin a minimum period of 710.9 ps at SS, above the 709 ps period. The views are now written one gate input at a time, as sign-off times them, and with the views of engine run 38 sign-off's minimum-period items pass on every engine pin, and the top's own slow view gives ``clk`` 702.4 ps (``runs/engine_view_min_period.rst``, ``runs/top_t38_release.rst``).
+The engine's view of engine run 33 gave its ``clk`` pin a minimum period of 710.9 ps at SS, above the 709 ps period. The views are now written one gate input at a time, as sign-off times them, and with the views of engine run 38 sign-off's minimum-period items pass on every engine pin, and the top's own slow view gives ``clk`` 685.7 ps (``runs/engine_view_min_period.rst``, ``runs/top_t39_crossing.rst``).
 
 =================
 4 Port Budgets
 =================
 
-The budgets outside the macro's ports are given in the *Specification*, section 3.3, and stand against the mean clock arrival at the macro's registers. The port paths that the handed-over netlist, SPEF and func constraints give, read into a new timing session with the engine's view of the same corner in place of each engine (``scripts/handoff_session.tcl`` in ``sta``, on the hand-off of top run T38 and engine run 38), are listed in the following table, setup at SS and hold at SS and FF.
+The budgets outside the macro's ports are given in the *Specification*, section 3.3, and stand against the mean clock arrival at the macro's registers. The port paths that the handed-over netlist, SPEF and func constraints give, read into a new timing session with the engine's view of the same corner in place of each engine (``scripts/handoff_session.tcl`` in ``sta``, on the hand-off of top run T39 and engine run 38), are listed in the following table, setup at SS and hold at SS and FF.
 
 ===================================  ===========  ================  ===================  ===================
 Ports                                Budget (ps)  Setup, SS (ps)    Hold, SS (ps)        Hold, FF (ps)
 ===================================  ===========  ================  ===================  ===================
-``rx_valid``, ``rx_data``            250          13.2              35.5                 29.6
-``rx_ready``                         250          181.9             204.5                114.4
-``ch_valid``, ``ch_data``            280          11.3              62.7                 26.5
-``ch_ready``                         280          168.9             185.6                90.6
-``llr_ready``                        390          11.7              20.3                 15.2
-``llr_valid``, ``llr_data``          390          120.4             126.9                53.9
-AHB-Lite inputs                      900          221.0             87.6                 38.7
-AHB-Lite outputs                     900          817.3             137.6                61.1
-``hresetn``                          1000         841.9             50.1                 18.7
-``rst_n``                            709 maximum  671.0             none                 none
+``rx_valid``, ``rx_data``            250          29.2              23.8                 16.0
+``rx_ready``                         250          176.6             216.5                124.2
+``ch_valid``, ``ch_data``            280          33.4              65.7                 15.8
+``ch_ready``                         280          170.2             182.7                98.4
+``llr_ready``                        390          18.4              20.0                 -0.4
+``llr_valid``, ``llr_data``          390          107.4             116.4                60.9
+AHB-Lite inputs                      900          355.4             82.5                 37.7
+AHB-Lite outputs                     900          846.1             134.9                60.2
+``hresetn``                          1000         842.9             49.3                 18.4
+``rst_n``                            709 maximum  632.8             none                 none
 ===================================  ===========  ================  ===================  ===================
 
-Every port path meets. The session reads the kit's own flip-flop views and leaves 165 drivers without parasitics (full-adder outputs whose nets the SPEF does not hold, and ``htrans[0]``, which drives nothing); setup and hold are judged by sign-off, whose slack group passes on T38.
+Every port path meets but one. ``llr_ready`` into ``u_llr_out.llr_sent`` reads -0.4 ps of hold at FF in this session, where sign-off's timing of the same layout and the layout flow read +1.7 ps, so that input leaves the chip no hold margin. The session reads the kit's own flip-flop views and leaves 164 drivers without parasitics (full-adder outputs whose nets the SPEF does not hold, and ``htrans[0]``, which drives nothing); setup and hold are judged by sign-off, whose slack group passes on T39.
 
-The engine's ports are budgeted at half the period, 354.5 ps, outside the engine on every input and output. Its pin order, the track of every pin in R0 and MY, and the worst flat slack through each port group in each of the eight placed engines are given in the *Engine Port Budgets and Pin Order* document, which ``make budgets`` writes from flat timing. In flat timing of top run T38 with engine run 38, the lowest setup slack across an engine's edge is 30.1 ps (``u_eng_3``) at SS, and the lowest hold slack is 33.4 ps at FF.
+The engine's ports are budgeted at half the period, 354.5 ps, outside the engine on every input and output. Its pin order, the track of every pin in R0 and MY, and the worst flat slack through each port group in each of the eight placed engines are given in the *Engine Port Budgets and Pin Order* document, which ``make budgets`` writes from flat timing. In flat timing of top run T39 with engine run 38, the lowest setup slack across an engine's edge is 43.8 ps (``u_eng_6``) at SS, and the lowest hold slack is 31.6 ps at FF.
 
 ===========
 5 Resets
@@ -130,9 +130,9 @@ VDD bumps                    (25 + 50i, 25 + 50j) um, 167 feed the macro
 VSS bumps                    (50 + 50i, 50 + 50j) um, 156 feed the macro
 ===========================  ============================================
 
-The power at the sustained workload, with activity from the testbench's workload run, is 42.36 mW for each engine (engine run 38) and 358.8 mW for the whole macro (top run T38, sign-off's power group on the routed layout); at 0.7 V that is about 0.51 A on each rail, drawn almost evenly over the eight engine rows. Both figures rest on the SRAMs' typical-only views and are estimates.
+The power at the sustained workload, with activity from the testbench's workload run, is 42.36 mW for each engine (engine run 38) and 358.7 mW for the whole macro (top run T39, sign-off's power group on the routed layout); at 0.7 V that is about 0.51 A on each rail, drawn almost evenly over the eight engine rows. Both figures rest on the SRAMs' typical-only views and are estimates.
 
-The static IR-drop limit of 2% per rail at 0.7 V is shared between the levels inside the macro, as the *Specification*, section 8 gives: the engine takes at most 0.5% and the top at most 1.5%, measured from ideal sources at the bump footprints. Measured, the engine's own drop is 0.39% on VDD and 0.38% on VSS (engine run 38), and the top's 0.88% at the engines' supply nodes (6.14 mV on VDD and 6.18 mV on VSS, in the release run of top run T38), so every engine stands at most at 1.273% in all (``scripts/engine_row_drop.py``). The drop of the chip's own bump array, package and board comes on top of those figures and is the chip's to budget: the macro assumes that every bump of its pattern is held at the nominal voltage.
+The static IR-drop limit of 2% per rail at 0.7 V is shared between the levels inside the macro, as the *Specification*, section 8 gives: the engine takes at most 0.5% and the top at most 1.5%, measured from ideal sources at the bump footprints. Measured, the engine's own drop is 0.39% on VDD and 0.38% on VSS (engine run 38), and the top's 0.88% at the engines' supply nodes (6.14 mV on VDD and 6.18 mV on VSS, in the whole sign-off run of top run T39), so every engine stands at most at 1.273% in all (``scripts/engine_row_drop.py``). The drop of the chip's own bump array, package and board comes on top of those figures and is the chip's to budget: the macro assumes that every bump of its pattern is held at the nominal voltage.
 
 Supply rules for abutment and placement:
 
@@ -144,7 +144,7 @@ Supply rules for abutment and placement:
 7 Notch
 ==========
 
-The notch is cut from the die itself, so the macro's outline is the L and the notch holds nothing of the macro. ``scripts/check_notch.py`` (``make notch LEVEL=kbd_top``) measures it on the routed DEF, the GDS with the engines merged and the abstract, and fails on any shape in the notch. The figures of top run T38 are given in the following table. Coordinates are in um from the die's south-west corner.
+The notch is cut from the die itself, so the macro's outline is the L and the notch holds nothing of the macro. ``scripts/check_notch.py`` (``make notch LEVEL=kbd_top``) measures it on the routed DEF, the GDS with the engines merged and the abstract, and fails on any shape in the notch. The figures of top run T39 are given in the following table. Coordinates are in um from the die's south-west corner.
 
 ===============================  ======================================================
 Item                             Value
@@ -166,7 +166,7 @@ Abstract                         no obstruction or pin in the notch; every chann
                                  obstruction wider than a wire within 72 nm of them
 ===============================  ======================================================
 
-The clearance that the channel-estimation block must keep from the notch's edges on each layer is the layer's largest spacing less the distance of the macro's nearest shape from the notch, as given in the following table for top run T38.
+The clearance that the channel-estimation block must keep from the notch's edges on each layer is the layer's largest spacing less the distance of the macro's nearest shape from the notch, as given in the following table for top run T39.
 
 =====  ==================  =============  ================
 Layer  Macro's nearest     Largest        Block's
@@ -176,7 +176,7 @@ M1     0.000               0.018          0.018
 M2     0.018               0.018          0
 M3     0.139               0.018          0
 M4     0.144               0.072          0
-M5     0.095               0.072          0
+M5     0.133               0.072          0
 M6     0.072               0.072          0
 M7     0.090               0.072          0
 M8     1.213               1.0            0

@@ -7,40 +7,48 @@ Release Notes
 #####################################
 
 =================
-1 Release 1.0
+1 Release 1.1
 =================
 
-Release 1.0 of ``kbd_top``, the K-best soft-output MIMO detector subsystem, with its eight ``kbd_engine`` macros, is the design at commit a258ec2. ``make signoff`` ran once from a clean clone of that commit into an empty build folder, with four threads, and rebuilt both levels from the RTL to GDS and views: engine run 38 and top run T38. Its final databases are the same, by checksum of the final DEF, as those of the builds from which the hand-off views, flat timing and pictures of this release were taken. The commits after a258ec2 change only records, documents, pictures and generated tables. The run is recorded in ``runs/top_t38_release.rst``, section 6. The top's groups that had not ended in that run (DRC, routing, power and the mutant check) were run afterwards on the same layout, and both levels' hand-off was built again from a fresh clone (``runs/top_t38_drc_mutants.rst``).
+Release 1.1 of ``kbd_top``, the K-best soft-output MIMO detector subsystem, with its eight ``kbd_engine`` macros, is top run T39 with engine run 38, built from the RTL at commit 926b784 with the flow scripts of commit 0b7e875 (``runs/top_t39_crossing.rst``). It differs from release 1.0 in one RTL change and in the checks on the delivered netlists:
+
+- The clock crossing's receiver holds its acknowledge high while it is in reset, so the first configuration or status word that it takes after its reset was loaded after the release (*Interface Specification*, sections 7.2 and 7.4). In release 1.0 the core could leave a core reset with the configuration from before a CTRL write made during the reset, and so take vectors although CTRL.run had been written to 0, and after a fabric reset the status registers could show a count older than the 30 ns bound. From ``rst_n`` rising to ``rx_ready`` now takes at most 26 ``clk`` cycles.
+- The scan shift simulation and the SLVT share read each level's delivered netlist (``final.v``) instead of the placed one.
+- The repair stage on the routed top mends the output ports' hold as flat timing reads it, and takes small hold misses by threshold voltage.
+
+The engine's layout is the same as in release 1.0, by checksum of its final DEF.
 
 ============================
 2 What Is Signed Off
 ============================
 
+The steps of ``make signoff`` on T39 and engine run 38 were run one at a time with the same commands, each level's sign-off as one whole run of the sign-off command (version 1.6d). Their results are given in the following table.
+
 =====================================  =====================================================
 Step of ``make signoff``               Result
 =====================================  =====================================================
-kbd_engine sign-off                    SIGNOFF PASS, 27 checks
-kbd_engine floorplan and SLVT share    pass
+kbd_engine sign-off                    SIGNOFF PASS, 29 checks
+kbd_engine floorplan and SLVT share    pass (SLVT 4.3% of the delivered netlist)
 kbd_engine flow results                pass
-kbd_engine scan shift                  pass, 8 chains
+kbd_engine scan shift                  pass, 8 chains of the delivered netlist
 kbd_engine four-state reset            pass
-kbd_top sign-off                       no verdict from one run: 23 groups passed, then DRC,
-                                       routing and power passed alone, mutants open
-kbd_top floorplan and SLVT share       pass (SLVT 11.1%), run by hand
-kbd_top flow results                   pass, run by hand
-kbd_top scan shift                     pass, 40 chains, run by hand
-kbd_top four-state reset               pass, run by hand
-drop at each engine                    pass, at most 1.273% in all, run by hand
-flat timing                            pass, run by hand
+kbd_top sign-off                       SIGNOFF OPEN, 28 passed, open on the mutants
+kbd_top floorplan and SLVT share       pass (SLVT 17.0% of the delivered netlist)
+kbd_top flow results                   pass
+kbd_top scan shift                     pass, 40 chains of the delivered netlist
+kbd_top four-state reset               pass
+route to the channel-estimate pins     pass, 114 nets, no violation
+drop at each engine                    pass, at most 1.273% in all
+flat timing                            pass
 =====================================  =====================================================
 
-The engine gives SIGNOFF PASS in the release run and under the release bars (``signoff run signoff/kbd_engine.toml --release``: SIGNOFF PASS, 29 checks, on the same layout). The top's sign-off had no verdict when the release run was landed: every one of its groups that had ended passed (23, among them slack 48 of 48 items, electrical, clocks, IR at 0.88% on each rail, LVS, equivalence, crossings, bench 16 of 16 and gatesim 24 of 24), while its DRC, routing and mutant checks were still running. On the same layout, DRC then passed alone (no marker outside the stock rules on 969 windows), and routing (6 of 6 items) and power (358.8 mW) passed in one run with the mutant check, which stays open. The steps after the top's sign-off were run by hand with the same commands on the same layouts. One whole run of the sign-off command on the same layouts, with version 1.6d at twelve cores, then ended ``SIGNOFF OPEN kbd_top (not signed off): 29 passed; open: mutants``, with every figure equal to those of ``runs/signoff.csv`` (``runs/top_t38_whole_run.rst``). The engine gave SIGNOFF PASS at the release bars with version 1.6d too. The top is therefore not signed off in this release.
-
-Flat timing of the top with the engine's netlist and parasitics in all eight places passes in func and shift at SS and FF: setup +6.6 ps and hold +25.2 ps at SS, hold +9.4 ps at FF, and every engine edge meets with at least 30.1 ps of setup and 33.4 ps of hold. The routed netlists of both levels are proved equal to the RTL by the project's own equivalence step (the top through its placed netlist), besides sign-off's own equivalence item.
+Flat timing of the top with the engine's netlist and parasitics in all eight places passes in func and shift at SS and FF: setup +4.1 ps and hold +26.4 ps at SS, hold +7.3 ps at FF, and every engine edge meets with at least 43.8 ps of setup and 31.6 ps of hold. The routed netlists of both levels are proved equal to the RTL by the project's own equivalence step (the top through its placed netlist), besides sign-off's own equivalence item. The top is not signed off, because its mutant check stays open.
 
 =================
 3 Open Items
 =================
+
+The open items are listed in the following table.
 
 =============================  ==============================================================
 Item                           Figure and cause
@@ -54,22 +62,26 @@ Item                           Figure and cause
                                and the other two are argued unreachable
                                (``runs/top_t38_drc_mutants.rst``, section 4;
                                ``runs/top_t38_whole_run.rst``, section 4)
-Top in one whole run           SIGNOFF OPEN from one whole run on T38, open on the mutant
-                               row alone (``runs/top_t38_whole_run.rst``). It ran on the
-                               layouts that the release's ``make signoff`` rebuilt, not
-                               inside that run
-Top at the release bars        ``SIGNOFF FAIL kbd_top: 29 passed; failed: mutants`` from
-                               ``signoff run signoff/kbd_top.toml --release`` on T38: the own
-                               bench catches 23 of 30 against 26, and every other group
-                               passes (``runs/top_t38_whole_run.rst``, section 6). A release
-                               allows no open item, so it cannot pass while the mutant row
-                               stands.
+Release bars on T39            not run. On T38 the top gave ``SIGNOFF FAIL kbd_top: 29
+                               passed; failed: mutants`` and the engine SIGNOFF PASS
+                               (``runs/top_t38_whole_run.rst``, section 6). A release allows
+                               no open item, so the top cannot pass while the mutant row
+                               stands
+``llr_ready`` hold at FF       -0.4 ps into ``u_llr_out.llr_sent`` in the hand-off timing
+                               session, +1.7 ps in sign-off's timing and in the flow
+                               (*Integration Notes*, section 4)
 =============================  ==============================================================
 
-Every timing, power and IR figure that includes an SRAM rests on the SRAMs' typical-only views and is an estimate. After the release, a chip-level trial routed the 114 channel-estimate nets from a stand-in block in the notch to the top's abstract (``make notch-route``, *Integration Notes*, section 7). On the abstract of this release the router left 228 shorts, two at each pin, because the M6 obstruction touched each pin and the wire that reached it. The abstract's openings at those pins are now one spacing wider than the pin on each side, and the router joins all 114 nets with no violation. Hand-off sets built from later commits carry that abstract. The layout, the GDS and every other view are unchanged, and outside the M6 obstruction the abstract is unchanged too.
+Every timing, power and IR figure that includes an SRAM rests on the SRAMs' typical-only views and is an estimate.
 
 ========================
 4 Hand-off Views
 ========================
 
-``make handoff LEVEL=kbd_engine RUN='engine run 38'`` and ``make handoff LEVEL=kbd_top RUN='top run T38' ENGINE_RUN='engine run 38'`` collect each level's views into ``build/LEVEL/handoff`` with a generated ``MANIFEST.txt``, which names each file, its kind, corner and mode, the run and the commit of the stage that wrote it, and its checksum. The *Integration Notes*, section 8, list the files. The top's set has 18 files: the GDS with the engines merged, the abstract with the L outline and the notch open, Liberty at SS, TT and FF in func and in shift, the routed netlist, the flat-timed netlist of both levels, the SPEF of both levels at each corner as sign-off extracts them, and the SDC of each mode. The engine's set has 11. Read into a new timing session with ``scripts/handoff_session.tcl``, the top's hand-off meets every port budget at SS and FF (``runs/top_t38_release.rst``, section 5). From a fresh clone of commit cb1e0f8 into an empty build folder, ``make handoff`` built both levels to the same final DEFs and the same netlist, abstract, Liberty and SDC files, and the new timing session gave the same port slacks (``runs/top_t38_drc_mutants.rst``, section 6).
+``make handoff LEVEL=kbd_engine RUN='engine run 38'`` and ``make handoff LEVEL=kbd_top RUN='top run T39' ENGINE_RUN='engine run 38'`` collect each level's views into ``build/LEVEL/handoff`` with a generated ``MANIFEST.txt``, which names each file, its kind, corner and mode, the run and the commit of the stage that wrote it, and its checksum. The *Integration Notes*, section 8, list the files. The top's set has 18 files: the GDS with the engines merged, the abstract with the L outline and the notch open, Liberty at SS, TT and FF in func and in shift, the routed netlist, the flat-timed netlist of both levels, the SPEF of both levels at each corner as sign-off extracts them, and the SDC of each mode. The engine's set has 11. Read into a new timing session with ``scripts/handoff_session.tcl``, the top's hand-off gives the port slacks of the *Integration Notes*, section 4. The abstract's openings at the channel-estimate pins are one spacing wider than each pin on each side, and a chip-level router joins all 114 channel-estimate nets from a stand-in block in the notch with no violation (``make notch-route``, *Integration Notes*, section 7).
+
+=================
+5 Release 1.0
+=================
+
+Release 1.0 is the design at commit a258ec2, top run T38 with engine run 38, and holds the crossing fault that release 1.1 mends. Its ``make signoff`` run, its whole sign-off runs and its release bars are recorded in ``runs/top_t38_release.rst``, ``runs/top_t38_drc_mutants.rst`` and ``runs/top_t38_whole_run.rst``.
