@@ -537,7 +537,7 @@ During a core reset STATUS therefore still shows core ready as 1. The refreshed 
 7.4 Copies across the crossing
 ------------------------------
 
-The configuration and status copies are refreshed by the free-running crossing. The bounds are listed in the following table. They hold at the nominal clock frequencies and after resets of at least the minimum length.
+The configuration and status copies are refreshed by the free-running crossing. The bounds are listed in the following table. They hold at the nominal clock frequencies and after resets of at least the minimum length. A change in the core is the update of a status field, which for the counters comes two ``clk`` cycles after its event at the ports (section 5.3).
 
 =================================================================  ==============
 Event                                                              Bound
