@@ -172,6 +172,19 @@ the repair stage stopped at +2.1 ps in the flow, short of their 3 ps
 target, because a fourth step would have cost more setup than the end
 had spare.
 
+The landing checks (``.ci/run``, which runs ``make ci THREADS=4``) ran
+from a fresh clone of commit 74654f6 into an empty build folder with an
+empty HOME and passed in 35 minutes. They rebuilt both levels to the same
+final DEFs as the signed-off builds, by checksum (top 3c94cf8f, engine
+c67ae61b), and ran the SLVT share and the scan shift on both delivered
+netlists::
+
+   PASS vt_share: SLVT 4.3% of 44044 cells, limit 35%
+   PASS scan_shift kbd_engine: 8 chains of 1126 to 1127 flops, 4 s
+   PASS vt_share: SLVT 17.0% of 72424 cells, limit 35%
+   PASS scan_shift kbd_top: 40 chains of 239 to 2621 flops, 21 s
+   ci: 1 passed, 0 failed
+
 5. Not run or not checked
 =========================
 
