@@ -6,7 +6,7 @@ The subsystem detects four spatial layers of 64-QAM on every data subcarrier of 
 
 The top's placement density of run T39 is in `doc/images/kbd_top_density.png`, and the routed engine (run 33's floorplan, as in run 38) in `doc/images/kbd_engine_final.png`: four facing SRAM pairs with their pin channels on the west, the datapath towards the spine edge. The pictures are drawn by `make picture`.
 
-**Status: engine signed off; top not signed off (SIGNOFF OPEN on the mutant check).** The layouts are engine run 38 and top run T39, built from the RTL at commit 926b784, in which the clock crossing's receiver holds its acknowledge while it is in reset, with the flow scripts of commit 0b7e875 and the bench of commit 26433f3 (`runs/top_t39_crossing.rst`). Every stage script of T38 runs in T39, so no ECO script or patch of an earlier layout is kept outside the flow. One whole run of the sign-off command (version 1.6d) at each level on those layouts gives `SIGNOFF PASS kbd_engine: 29 passed` and `SIGNOFF OPEN kbd_top (not signed off): 28 passed; open: mutants`: every group of the top passed, DRC, LVS, routing, IR and slack 48 of 48 among them, except the mutant check, which stays open in `signoff/pending` as a limit of the command. It catches 25 of 30 mutants, 23 by the top's own bench against 26. Sign-off decides none of the survivors on a design this large: its proof of each mutant stops at a 20-second limit before it has read the design, and its other analysis is not tried. The project's own proofs (`make formal`) show that five of the seven survivors change nothing that the rest of the design reads, and the other two are argued unreachable. The release bars were last run on release 1.0 (top run T38, `runs/top_t38_whole_run.rst`, section 6), where the top gave `SIGNOFF FAIL kbd_top: 29 passed; failed: mutants` and the engine SIGNOFF PASS; they were not run again on T39. Flat timing across both levels passes in func and shift at SS and FF, and the project's own equivalence proof passes at both levels. The figures below come from the commits named above and from the runs named in the table. The RTL was frozen at commit b0272a4, with three changes since, for reasons from sign-off or a fault: the reset synchronizer's test bypass (commit 0655c4e), the LLR output stage (commit f2d57bc) and the crossing's acknowledge in reset (commit 926b784). Release 1.0 (commit a258ec2, top run T38, `runs/top_t38_release.rst`) predates the last of these.
+**Status: engine signed off; top not signed off (SIGNOFF OPEN on the mutant check).** The layouts are engine run 38 and top run T39, built from the RTL at commit 926b784, in which the clock crossing's receiver holds its acknowledge while it is in reset, with the flow scripts of commit 0b7e875 and the bench of commit 26433f3 (`runs/top_t39_crossing.rst`). Every stage script of T38 runs in T39, so no ECO script or patch of an earlier layout is kept outside the flow. One whole run of the sign-off command (version 1.6d) at each level on those layouts gives `SIGNOFF PASS kbd_engine: 29 passed` and `SIGNOFF OPEN kbd_top (not signed off): 28 passed; open: mutants`: every group of the top passed, DRC, LVS, routing, IR and slack 48 of 48 among them, except the mutant check, which stays open in `signoff/pending` as a limit of the command. It catches 25 of 30 mutants, 23 by the top's own bench against 26. Sign-off decides none of the survivors on a design this large: its proof of each mutant stops at a 20-second limit before it has read the design, and its other analysis is not tried. The project's own proofs (`make formal`) show that five of the seven survivors change nothing that the rest of the design reads, and the other two are argued unreachable. The release bars were last run on release 1.0 (top run T38, `runs/top_t38_whole_run.rst`, section 6), where the top gave `SIGNOFF FAIL kbd_top: 29 passed; failed: mutants` and the engine SIGNOFF PASS; they were not run again on T39. Flat timing across both levels passes in func and shift at SS and FF, the project's own equivalence proof passes at both levels, and the landing checks (`make ci`) pass from a fresh clone, rebuilding both layouts to the signed-off final DEFs. The figures below come from the commits named above and from the runs named in the table. The RTL was frozen at commit b0272a4, with three changes since, for reasons from sign-off or a fault: the reset synchronizer's test bypass (commit 0655c4e), the LLR output stage (commit f2d57bc) and the crossing's acknowledge in reset (commit 926b784). Release 1.0 (commit a258ec2, top run T38, `runs/top_t38_release.rst`) predates the last of these.
 
 ## Targets and measured results
 
