@@ -479,7 +479,7 @@ No last mark                          the set stays open with ``rx_ready`` low u
 
 One beat can count in more than one counter. A last-marked beat out of column order counts a column-order error and a partial matrix, and a beat after a core reset that carries no first mark and no column 0 counts a mark error and a column-order error.
 
-When ``rst_n`` falls inside a set, only matrices whose QR words were sent before the reset reached the core logic are written, and a matrix's QR word is sent at most 210 cycles after its fourth beat (section 5.3).
+When ``rst_n`` falls inside a set, a matrix whose fourth beat transferred at least 213 ``clk`` cycles before the fall is written, while every engine holds QR credit, and a later one may or may not be written.
 
 6.5 Never-written subcarriers
 -----------------------------
